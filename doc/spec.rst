@@ -1,0 +1,558 @@
+.. ----------------------------------------------------------------------
+.. spec.rst
+.. Crowberry-ACC block specification
+.. ----------------------------------------------------------------------
+
+==========================================
+Crowberry-ACC array cell-to-cell comparator
+==========================================
+
+1. Design
+=========
+
+Crowberry-ACC compares every pixel of an eight-tap group of a darkfield line
+sensor with the pixels one array pitch to either side in the same tap, and
+flags it when it differs from both by more than the threshold of its region.
+Each cycle it takes one 12-bit pixel from each of eight taps and returns one
+13-bit result for each, a fixed number of cycles later. The block is one flat
+level, ``crowberry_acc``, in sky130hd with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, and runs at 75 MHz at ss,
+1.60 V, 100 C.
+
+The main figures are given in Table 1.1.
+
+.. table:: Table 1.1 Main figures
+
+   =============================  ==========================================
+   figure                         value
+   =============================  ==========================================
+   core clock ``clk``             75 MHz (13.333 ns)
+   AXI clock ``aclk``             37.5 MHz, ``clk`` divided by two outside
+   throughput                     8 pixels per cycle, 600 Mpixel/s
+   line                           256 pixels per tap, 16 or more blanking
+   array pitch P                  8.0 to 121.0 pixels in 1/16 steps
+   latency                        D + 10 cycles, D = floor(P + 1/2)
+   interpolator taps (``TAPS``)   4 (cubic convolution, a = -0.5)
+   regions                        8 classes and a mask bit per column
+   configuration                  AXI4-Lite, 32-bit data, 13-bit address
+   test                           full scan, 9 chains, clock gating
+   =============================  ==========================================
+
+Throughout this document a cycle is a ``clk`` cycle unless stated otherwise,
+and a pixel value is an unsigned 12-bit integer.
+
+2. Pixel stream
+===============
+
+2.1 Input
+---------
+
+The input word ``pix_data[95:0]`` carries one pixel of each tap. Tap t
+(0 to 7) is ``pix_data[12t+11:12t]``. Pixel n of tap t is pixel 256t + n of
+the sensor line. ``pix_valid`` marks a pixel word and ``pix_line_start``
+marks column 0 of a line. A line start is a cycle in which both are high;
+``pix_line_start`` with ``pix_valid`` low is ignored.
+
+A line occupies the 256 cycles that begin with its line start, or fewer when
+the next line start comes earlier. The cycle s + c of a line that starts in
+cycle s holds column c. A well-formed line has ``pix_valid`` high in all 256
+cycles, and the next line start comes 272 or more cycles after its own
+(16 or more cycles of blanking). There is no back-pressure.
+
+The block keeps the value of ``pix_data`` of every cycle, valid or not. The
+neighbour samples of Section 3 are taken by stream position, that is by
+cycle, which equals the column within a well-formed line.
+
+2.2 Acceptance and output
+-------------------------
+
+A line is accepted when its line start arrives on the west pins while the
+datapath is running (Section 4.1). Every word of an accepted line that has
+``pix_valid`` high is passed. Words outside accepted lines are not passed.
+
+For a word on the pins in cycle n, the east pins show in cycle n + D + 10:
+
+.. table:: Table 2.1 Output in cycle n + D + 10
+
+   ===================  ====================================================
+   port                 value
+   ===================  ====================================================
+   ``flag_valid``       1 when the word of cycle n is passed
+   ``flag_line_start``  1 when the word of cycle n is passed and is a line
+                        start
+   ``flag_data``        lane t in bits 13t+12 to 13t when the word is
+                        passed, zero otherwise
+   ===================  ====================================================
+
+Bit 12 of a lane is the flag and bits 11:0 the signed difference of smaller
+magnitude, saturated (Section 3.4). The latency L0 = 10 is the same on every
+lane, at every pitch and every phase, and at every ``TAPS`` value.
+
+2.3 Malformed lines
+-------------------
+
+Malformed input is passed as described above and counted, but not reshaped.
+While the datapath is running, the register ``LINE_ERRORS`` counts these
+events, saturating at 65,535:
+
+#. an accepted line with ``pix_valid`` low in one or more of its cycles,
+   counted once for the line;
+#. a line start less than 272 cycles after the previous line start (this
+   covers a line cut short by the next line start);
+#. one or more valid words outside any line, counted once between two line
+   starts.
+
+Statistics and thresholds depend on the time between line starts
+(Section 3.6). After a line start less than 272 cycles from the previous
+one, the thresholds of that line and the next are not specified, and an apply
+may be taken one line later than Section 4.2 states. Flags and differences of
+every other line follow this specification.
+
+3. Function
+===========
+
+3.1 Neighbours
+--------------
+
+For each tap separately, the centre pixel C of a word on the pins in cycle n
+is ``x[n]``, where ``x[k]`` is the tap's value of ``pix_data`` in cycle k.
+The right neighbour is sampled at stream position n + D + thetaR and the left
+neighbour at n - D - thetaL, where D is the integer pitch delay held by the
+core and thetaR and thetaL are the tap's phase offsets for the column of the
+word (Section 3.2).
+
+Each offset is used through its clamp, theta' = min(max(theta, -2), 2 -
+2^-16). Its integer part i = floor(theta') lies in -2 to 1, and the
+interpolation phase p = floor(16 (theta' - i)) in 0 to 15. The offsets
+themselves are not clamped.
+
+3.2 Pitch-phase loop
+--------------------
+
+Each lane has two offsets, thetaR for the right neighbour and thetaL for the
+left one. Each has its own step, and both steps advance by the lane's
+curvature. All are reset from the lane's registers at each line start and
+advance once for each following cycle of the line, whether or not the word is
+valid.
+
+.. table:: Table 3.1 Phase-loop quantities
+
+   ===========  ========  ===================  ==================================
+   quantity     bits      unit                 at column 0, and from c to c + 1
+   ===========  ========  ===================  ==================================
+   thetaR       20 signed 2^-16 pixel          THETA_R0, + (stepR >>> 8)
+   thetaL       20 signed 2^-16 pixel          THETA_L0, + (stepL >>> 8)
+   stepR        24 signed 2^-24 pixel/column   STEP_R0, + CURV
+   stepL        24 signed 2^-24 pixel/column   STEP_L0, + CURV
+   curvature    16 signed 2^-24 pixel/column^2 CURV (constant in a line)
+   ===========  ========  ===================  ==================================
+
+``>>>`` is an arithmetic shift (floor division). Additions wrap within the
+width of the result. The theta of column c + 1 uses the step of column c,
+and the step of column c + 1 is the step of column c plus CURV. So for
+column c:
+
+   thetaR(c) = THETA_R0 + sum over k < c of ((STEP_R0 + k CURV) >>> 8)
+
+and thetaL alike. Because the distance to the left neighbour is the pitch at
+column c - D, software computes THETA_L0 and STEP_L0 from the right values
+shifted by one pitch. Start values outside -2 to 2 are legal and usual for
+thetaL (Section 3.1 clamps only the value that selects the window).
+
+A lane's sticky clamp bit in ``CLAMP`` is set when, for a compared pixel
+(Section 3.5), thetaR or thetaL lies outside -2 <= theta < 2.
+
+3.3 Interpolation
+-----------------
+
+With the tap set K and weights w_k(p) of Table 3.2, the neighbours of a
+word in cycle n are
+
+   R = clamp(( sum over k in K of w_k(pR) x[n + D + iR + k] + 64 ) >>> 7)
+
+   L = clamp(( sum over k in K of w_k(pL) x[n - D - iL - k] + 64 ) >>> 7)
+
+where clamp limits to 0 to 4095. The left window is the right window
+mirrored, so both neighbours share one table.
+
+.. table:: Table 3.2 Tap sets
+
+   ======  =============  =========================================
+   TAPS    K              kernel
+   ======  =============  =========================================
+   2       0, 1           linear
+   3       -1, 0, 1       quadratic (Lagrange through -1, 0, 1)
+   4       -1, 0, 1, 2    cubic convolution, a = -0.5
+   ======  =============  =========================================
+
+The weights are in units of 1/128. Each weight is 128 times the kernel at
+t = p/16, rounded to the nearest integer (halves away from zero), and the
+weight of tap 0 is then set so that the weights sum to 128. The resulting
+tables follow.
+
+.. table:: Table 3.3 Weights w_k(p), TAPS = 4 (k = -1, 0, 1, 2)
+
+   ===  ====  ====  ====  ====
+   p    -1    0     1     2
+   ===  ====  ====  ====  ====
+   0    0     128   0     0
+   1    -4    127   5     0
+   2    -6    123   12    -1
+   3    -8    118   20    -2
+   4    -9    111   29    -3
+   5    -9    102   39    -4
+   6    -9    93    50    -6
+   7    -9    83    61    -7
+   8    -8    72    72    -8
+   9    -7    61    83    -9
+   10   -6    50    93    -9
+   11   -4    38    103   -9
+   12   -3    29    111   -9
+   13   -2    20    118   -8
+   14   -1    12    123   -6
+   15   0     5     127   -4
+   ===  ====  ====  ====  ====
+
+.. table:: Table 3.4 Weights w_k(p), TAPS = 3 (k = -1, 0, 1)
+
+   ===  ====  ====  ====
+   p    -1    0     1
+   ===  ====  ====  ====
+   0    0     128   0
+   1    -4    128   4
+   2    -7    126   9
+   3    -10   124   14
+   4    -12   120   20
+   5    -14   116   26
+   6    -15   110   33
+   7    -16   104   40
+   8    -16   96    48
+   9    -16   88    56
+   10   -15   78    65
+   11   -14   68    74
+   12   -12   56    84
+   13   -10   44    94
+   14   -7    30    105
+   15   -4    16    116
+   ===  ====  ====  ====
+
+For TAPS = 2 the weights are w_0 = 128 - 8p and w_1 = 8p.
+
+3.4 Double arbitration and output word
+--------------------------------------
+
+The differences are dL = C - L and dR = C - R, 13-bit signed, with
+magnitudes mL and mR. Let T be the active threshold of the pixel's class
+(Section 3.6). For a compared pixel (Section 3.5):
+
+- the flag is 1 when mL > T and mR > T;
+- the difference field is dL when mL <= mR, and dR otherwise, saturated to
+  -2048 to 2047.
+
+A pixel that is not compared has flag 0 and difference field 0.
+
+3.5 Compared pixels and segment edges
+-------------------------------------
+
+A passed word of column c is compared in lane t when all of the following
+hold:
+
+- ``pix_valid`` was high for the word;
+- the column is not masked in the active region table (code bit 3 is 0);
+- every right tap lies in the segment: c + D + iR + kmax <= 255;
+- every left tap lies in the segment: c - D - iL - kmax >= 0;
+
+where kmax is the largest k of the tap set (1, 1 and 2 for TAPS = 2, 3 and
+4). The taps' own ``pix_valid`` is not examined.
+
+A pixel whose window leaves its segment is therefore never compared. With
+TAPS = 4 the columns c < D + iL + 2 and c > 253 - D - iR are never compared.
+At P = 64 and zero offsets that is columns 0 to 65 and 190 to 255, so only
+124 of the 256 columns of each tap are compared. The neighbouring taps'
+pixels are not used, because the tap segments are read out independently.
+
+3.6 Region table and statistics
+-------------------------------
+
+The active region table holds one 32-bit word for each column c; bits
+4t+3 to 4t belong to lane t. Bit 3 of a code masks the column and bits 2:0
+give its class. Two tables, A and B, are held in two macros. One is active
+and is read by the datapath. The other is the shadow, written by software.
+The active table changes only by an apply (Section 4.2).
+
+For each class k, the block adds up, over one line, the count N_k and the
+sum S_k of min(mL, mR) of every compared pixel of that class, in all lanes.
+The statistics of line m are processed during line m + 1, in this order for
+each class:
+
+#. If N_k > 0, the line mean is Q = floor(256 S_k / N_k), a 12.8
+   fixed-point value, and the running mean M_k (20 bits, 12.8) becomes
+   M_k + ((Q - M_k + h) >>> alpha), with h = 2^(alpha - 1) for alpha > 0 and
+   h = 0 for alpha = 0. If N_k = 0, M_k is kept.
+#. The threshold for the next line is
+   T_k = min(4095, OFFSET_k + ((GAIN_k M_k + 2048) >> 12)), where GAIN_k is
+   unsigned 4.4 fixed point.
+
+The thresholds so computed become active at the start of line m + 2. Line
+m + 2 is therefore judged with the statistics of line m and earlier. Line
+starts that the block does not accept (datapath stopped) do not start a
+statistics pass. After a core reset M_k is 0. When the datapath starts
+(Section 4.1), the active thresholds are computed from the current means
+with the newly loaded gains and offsets, so that every line is judged with
+thresholds that match its settings. Alpha is at most 8; a mean held to
+eight fraction bits does not stall below the true line mean for alpha up
+to 8.
+
+The statistics pass of line m begins within 16 cycles after the line start
+of line m + 1 has passed the centre delay (cycle s + D + 4 for a line start
+in cycle s on the pins), and it ends before the thresholds of line m + 2 are
+needed when line starts are 272 or more cycles apart.
+
+4. Configuration and control
+============================
+
+Registers are listed in the interface description. Configuration registers
+are in the ``aclk`` domain and are written freely, with the exceptions below.
+The core copies them into its own registers only at a start (Section 4.1) or
+an apply (Section 4.2), so that a line is never processed with a mix of old
+and new values.
+
+.. table:: Table 4.1 Settings and when the core takes them
+
+   ====================================  ===================================
+   settings                              taken by the core
+   ====================================  ===================================
+   PITCH (gives D)                       at a start only
+   LANE registers, CLASS registers,      at a start or an apply
+   ALPHA, TABLE_SEL
+   ENABLE                                continuously (Section 4.1)
+   ====================================  ===================================
+
+4.1 Start and stop
+------------------
+
+The datapath is stopped after either reset. Writing ``CTRL.ENABLE`` = 1
+requests a start and sets ``APPLY.PENDING``. Once the core is idle (no
+accepted line in flight and no passed word left in the pipeline), it copies
+D, every LANE, CLASS, ALPHA and TABLE_SEL value, computes the thresholds from
+its current means, clears ``APPLY.PENDING`` and sets ``STATUS.RUNNING``. On an
+idle core this takes at most 64 cycles from the write's response. Line starts
+that reach the west pins after ``STATUS.RUNNING`` reads 1 are accepted.
+
+Writing ``CTRL.ENABLE`` = 0 stops the datapath: line starts that arrive more
+than 8 cycles after the write's response are not accepted, the line in
+flight completes with its fixed latency, and ``STATUS.IDLE`` reads 1 once its
+last word has left the east pins. A stop before the start has been taken
+cancels it and clears ``APPLY.PENDING``.
+
+D is the integer pitch delay floor(P + 1/2), computed from PITCH
+(P in 1/16 pixel) as (PITCH + 8) >> 4. It changes the latency, so the core
+loads it only at a start, while disabled and empty. A PITCH write while
+``CTRL.ENABLE`` is 1 completes with SLVERR, and an AXI reset never changes the
+core's D.
+
+4.2 Apply
+---------
+
+A write of 1 to ``APPLY.REQUEST`` while the datapath is running sets
+``APPLY.PENDING``. The core then copies all LANE, CLASS, ALPHA and TABLE_SEL
+values together at the start of an accepted line, swaps the region tables if
+TABLE_SEL has changed, uses the thresholds computed with the new gains and
+offsets for that same line, and clears ``APPLY.PENDING``. While
+``APPLY.PENDING`` is 1, writes to those registers and to either region table
+complete with SLVERR and change nothing.
+
+The thresholds for the new settings come from the statistics pass that runs
+during the line before, which computes them for both the current and the
+pending settings. An apply is therefore taken at line m + 1 when it became
+pending before the statistics pass of line m - 1 began, and at line m + 2
+otherwise. Measured from the response of the APPLY write in cycle w, with a
+line m that starts on the pins in cycle s_m: the apply is taken at line m + 1
+when w <= s_m + D - 28, and not before line m + 2 when w >= s_m + D + 36.
+Between these bounds either outcome is legal.
+
+A write of ``APPLY.REQUEST`` while ``APPLY.PENDING`` is 1 completes with OKAY
+and changes nothing. While the datapath is stopped, a write of
+``APPLY.REQUEST`` completes with OKAY and has no effect, because every start
+loads all settings.
+
+4.3 Region table access
+-----------------------
+
+Software reaches both tables through the AXI address windows TABLE_A and
+TABLE_B, over port 0 of each macro. The datapath reads the active table over
+port 1. Table 4.2 gives the outcome of each access.
+
+.. table:: Table 4.2 Region table accesses
+
+   ================================  ==========  ==========================
+   access                            response    effect
+   ================================  ==========  ==========================
+   read of either table              OKAY        returns the stored word
+   write of the shadow table         OKAY        bytes with WSTRB set
+   write of the active table         SLVERR      none
+   write while APPLY.PENDING is 1    SLVERR      none
+   any access during a core reset    SLVERR      none, read data 0
+   ================================  ==========  ==========================
+
+Each access uses the macro that its address selected when it was accepted.
+Because writes are refused while an apply is pending, a write always lands in
+a table that stays the shadow until the write completes, and a swap never
+happens in the middle of a line. A write that completes with OKAY has been
+stored, and one that completes with SLVERR has changed nothing, also when a
+core reset meets the access.
+
+4.4 Requests that meet
+----------------------
+
+The slave handles one transaction at a time. When a write address and data
+and a read address are presented in the same cycle, the write is taken
+first. An apply is taken only at a line start, so no register write can meet
+it inside the core. An AXI read of the active table and the datapath's read
+of the same word meet on different macro ports and both return the stored
+word. The write of a statistics result and an AXI read of ``MEAN`` or
+``THRESH`` in the same cycle return the old or the new value; the order is
+free.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+``clk`` runs the datapath, the macros and the statistics. ``aclk`` runs the
+AXI slave and the configuration registers. ``aclk`` is ``clk`` divided by two
+outside the block, with rising edges aligned at the ports, so paths between
+the domains are timed as synchronous paths and have no synchronizers.
+Section 8 gives the port skew that integration must hold.
+
+5.2 Resets
+----------
+
+Both resets are active low. Each is sampled by a two-flop synchronizer in
+every domain that it affects, and the synchronizer outputs reset the
+registers synchronously, so that assertion and release both happen on clock
+edges and no register changes outside a timed edge. ``rst_n`` is synchronized
+into ``clk`` and into ``aclk``; ``aresetn`` into ``aclk``. Registers that drive
+macro inputs hold chip select and write enable inactive during reset.
+
+.. table:: Table 5.1 Each reset alone
+
+   ========  ==================================  ==================================
+   item      core reset ``rst_n``                AXI reset ``aresetn``
+   ========  ==================================  ==================================
+   clears    datapath, pipeline flags, means,    every AXI register to its default
+             thresholds, statistics, status,     (datapath stopped), the AXI slave
+             D and the core's copies to
+             defaults, ``CTRL.ENABLE``,
+             ``APPLY.PENDING``
+   keeps     AXI registers other than ENABLE     the core's D, copies, means and
+             and PENDING, region table contents  thresholds, the line in flight
+   pixels    not accepted                        line in flight completes, no new
+                                                 line accepted
+   AXI       live; core resources give SLVERR    ``AWREADY``, ``WREADY`` and
+                                                 ``ARREADY`` low, no response
+   minimum   4 ``aclk`` cycles                   4 ``aclk`` cycles
+   ========  ==================================  ==================================
+
+The core resources are the region tables and the registers STATUS,
+LINE_ERRORS, CLAMP, MEAN and THRESH. ``CTRL.CORE_RESET`` reads 1 while the
+AXI side sees the core in reset. The minimum lengths cover the two-stage
+synchronizers of the slower clock and the clearing of every handshake between
+the domains. Accesses to core resources are served again from the third
+``aclk`` cycle after ``rst_n`` rises. The AXI slave accepts transfers again
+from the third ``aclk`` cycle after ``aresetn`` rises. Both resets may be
+asserted together or in any order, with any overlap.
+
+5.3 Modes
+---------
+
+.. table:: Table 5.2 Modes
+
+   =========  ================  ====================  =========================
+   mode       ``scan_mode``     ``scan_en``           clocks
+   =========  ================  ====================  =========================
+   ``func``   0                 0                     75 MHz and 37.5 MHz
+   ``shift``  1                 1                     both 25 MHz, in phase
+   =========  ================  ====================  =========================
+
+In ``shift`` mode the synchronized resets are bypassed by the reset ports, and
+the clock gates are held open by ``scan_en``. The scan chains are inserted
+after synthesis: eight chains on ``clk`` and one on ``aclk``, so that no chain
+mixes clocks and no lockup latch is needed. ``scan_out`` is 0 in the RTL.
+
+6. Microarchitecture
+====================
+
+6.1 Units
+---------
+
+.. table:: Table 6.1 Units
+
+   ========================  ================================================
+   unit                      contents
+   ========================  ================================================
+   input stage               port registers, line tracking, right window
+   delay ring                write pointer, stage 1 and stage 2 (three macros
+                             each), write and capture registers, centre and
+                             left windows, pipeline flags
+   lanes (8)                 two pitch-phase loops, two interpolators,
+                             double arbitration
+   region statistics         region table (two macros), class sums, engine
+                             (divider, running mean, thresholds)
+   output stage              port registers
+   configuration             AXI4-Lite slave, register file, core control,
+                             reset synchronizers, clock gates
+   ========================  ================================================
+
+The delay ring writes each input word into stage 1 at a free-running 8-bit
+pointer and reads the centre word back D + 4 cycles later. Stage 2 is written
+with the centre word and read back for the left window. Both read delays lie
+between about 1 and 130 cycles, well inside the 256 words, so a read never
+meets the write to the same address. Ring bank b holds bits 32b + 31 to 32b
+of the word; lanes 0 to 2 read bank 0, lanes 2 to 5 bank 1 and lanes 5 to 7
+bank 2.
+
+6.2 Latency
+-----------
+
+The right neighbour arrives last, so its pipeline sets L0. Table 6.2 counts
+every register from pin to pin for TAPS = 4, with thetaR just under 2.
+
+.. table:: Table 6.2 Latency budget
+
+   ============================================  =========
+   step                                          registers
+   ============================================  =========
+   last right tap (column c + D + 3) on the pins 3
+   input port register                           1
+   window select                                 1
+   multiply                                      1
+   tap sum, rounding and clamp                   1
+   difference and magnitude                      1
+   compare, arbitration and saturation           1
+   output port register                          1
+   L0                                            10
+   ============================================  =========
+
+The left neighbour and the centre arrive earlier and are delayed to match.
+Smaller TAPS values keep L0 = 10.
+
+6.3 Size
+--------
+
+At the first synthesis the cells were counted for TAPS = 2, 3 and 4
+(runs/README.rst), and TAPS was set to the value nearest 38,000 cells.
+
+7. Floorplan and power
+======================
+
+See Sections 7 and 8 of the physical plan in ``doc/floorplan.rst``.
+
+8. Verification
+===============
+
+The bit-exact model in ``model/`` is written from this document and makes the
+stimulus and expected results in ``tests/cases/``. The testbench in ``tb/`` is
+written from this document and reads them. ``doc/verification.rst`` lists the
+runs.
