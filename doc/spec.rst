@@ -3,9 +3,9 @@
 .. Crowberry-ACC block specification
 .. ----------------------------------------------------------------------
 
-==========================================
+===========================================
 Crowberry-ACC array cell-to-cell comparator
-==========================================
+===========================================
 
 1. Design
 =========
@@ -137,15 +137,15 @@ valid.
 
 .. table:: Table 3.1 Phase-loop quantities
 
-   ===========  ========  ===================  ==================================
-   quantity     bits      unit                 at column 0, and from c to c + 1
-   ===========  ========  ===================  ==================================
-   thetaR       20 signed 2^-16 pixel          THETA_R0, + (stepR >>> 8)
-   thetaL       20 signed 2^-16 pixel          THETA_L0, + (stepL >>> 8)
-   stepR        24 signed 2^-24 pixel/column   STEP_R0, + CURV
-   stepL        24 signed 2^-24 pixel/column   STEP_L0, + CURV
-   curvature    16 signed 2^-24 pixel/column^2 CURV (constant in a line)
-   ===========  ========  ===================  ==================================
+   ==========  =========  =========================  ===============================
+   quantity    bits       unit                       column 0, then from c to c + 1
+   ==========  =========  =========================  ===============================
+   thetaR      20 signed  2^-16 pixel                THETA_R0, + (stepR >>> 8)
+   thetaL      20 signed  2^-16 pixel                THETA_L0, + (stepL >>> 8)
+   stepR       24 signed  2^-24 pixel per column     STEP_R0, + CURV
+   stepL       24 signed  2^-24 pixel per column     STEP_L0, + CURV
+   curvature   16 signed  2^-24 pixel per column^2   CURV, constant in a line
+   ==========  =========  =========================  ===============================
 
 ``>>>`` is an arithmetic shift (floor division). Additions wrap within the
 width of the result. The theta of column c + 1 uses the step of column c,
@@ -521,19 +521,19 @@ every register from pin to pin for TAPS = 4, with thetaR just under 2.
 
 .. table:: Table 6.2 Latency budget
 
-   ============================================  =========
-   step                                          registers
-   ============================================  =========
-   last right tap (column c + D + 3) on the pins 3
-   input port register                           1
-   window select                                 1
-   multiply                                      1
-   tap sum, rounding and clamp                   1
-   difference and magnitude                      1
-   compare, arbitration and saturation           1
-   output port register                          1
-   L0                                            10
-   ============================================  =========
+   ==============================================  =========
+   step                                            registers
+   ==============================================  =========
+   last right tap (column c + D + 3) on the pins   3
+   input port register                             1
+   window select                                   1
+   multiply                                        1
+   tap sum, rounding and clamp                     1
+   difference and magnitude                        1
+   compare, arbitration and saturation             1
+   output port register                            1
+   L0                                              10
+   ==============================================  =========
 
 The left neighbour and the centre arrive earlier and are delayed to match.
 Smaller TAPS values keep L0 = 10.

@@ -1,0 +1,153 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their coverage
+.. ----------------------------------------------------------------------
+
+===========================
+Crowberry-ACC design review
+===========================
+
+1. Findings
+===========
+
+The architecture was reviewed against the requirements before design work
+started. Findings R1 to R10 come from that review, and C1 to C6 from a second
+set of cases worked through the plan afterwards. Each was shown by a failing
+case. Table 1.1 gives the case, its severity, the fix now in the
+specification and the test or run that covers it.
+
+.. list-table:: Table 1.1 Review findings
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - TAPS = 4 with thetaR just under 2: the input port register was left out, so the flag left at c + D + 11. No tie rule for D at P = 8.5.
+     - high
+     - L0 counted pin to pin with every register listed (specification Table 6.2), L0 = 10, and D = floor(P + 1/2).
+     - Bench run ``pitch``: latency on every lane at P = 8, 8.5, 64, 120.5 and 121 with thetaR near +2, and the workload's ``FIGURE latency_over_pitch_cycles``.
+   * - R2
+     - A buffer driving only the eight lane clock gates counted as a leaf net and could route on met2.
+     - high
+     - A net into a clock gate's CLK is trunk. Only nets that drive register or macro clock pins alone are leaves.
+     - Compliance report on the routed database, with its failing run on a trunk net moved to met2.
+   * - R3
+     - Every x offset leaves 8 to 12 macro met4 pins on reserved tracks, and the macros cover about 76% of the reserved tracks.
+     - high
+     - Interruption over each macro, extended at most 1 um at a pin face. Each macro at the offset with the fewest hits. The interrupted length is reported.
+     - Compliance report with the interrupted length, a clean detailed route, and the list of spans in the integration notes.
+   * - R4
+     - Integer means with alpha = 3 and a line mean of 6.6 never move, so T stays at the offset.
+     - medium
+     - Divider with 8 fraction bits, mean held as 12.8, rounded update, alpha at most 8.
+     - Bench run ``regions``: statistics from reset with a quiet class, MEAN and THRESH against the model.
+   * - R5
+     - Sixteen AXI writes take about 96 cycles, so a line start falls inside an update and a lane runs with mixed settings.
+     - high
+     - Apply register. The core copies every shadowed value at one line start, and writes while pending get SLVERR.
+     - Bench run ``apply_race``: a line start in each offset of a multi-register update, every line all old or all new, SLVERR while pending.
+   * - R6
+     - An AXI reset set the pitch to its default while lines flowed, which moved the centre read pointer by up to 112 cycles.
+     - medium
+     - The core holds its own D, loaded only at a start while idle. An AXI reset never changes it.
+     - Bench run ``axi_reset``: AXI reset in mid-traffic at D = 120, with the fixed latency kept on the line in flight.
+   * - R7
+     - rst_n falling near an aclk edge during a table write gave OKAY for a lost write, or moved csb0 inside its setup window.
+     - medium
+     - rst_n is synchronized into aclk separately, macro-input registers are reset synchronously, and the minimum reset lengths cover the synchronizers.
+     - Bench run ``core_reset``: core reset in each cycle of a table write and read, contents checked afterwards.
+   * - R8
+     - One phase for both neighbours under a pitch slope gives dL and dR the same sign and size at every pattern edge.
+     - medium
+     - Two offsets per lane, thetaR and thetaL, with a shared curvature and their own start values.
+     - Bench run ``phase``: a pitch slope without a defect gives no flag. The model covers the slope.
+   * - R9
+     - The SRAM Liberty's 0.04 ns limit on address and mask pins is met by no cell, so repair_design stops.
+     - high
+     - 0.1 ns in the SDC, pins listed as macro pins, a run-time Liberty copy without the limit, and a driver within 10 um of each pin.
+     - Flow log without RSZ-0090, and the electrical check clean at every corner.
+   * - R10
+     - Macro pins lie on four faces, and table B's dout0 has half a cycle with 1.6 mm to its consumer.
+     - medium
+     - Face-by-face pin table, local address and control registers per macro, and a capture register at table B's dout0.
+     - Placed timing of every macro pin path at ss, and the CI floorplan check of pin faces.
+   * - C1
+     - aresetn falling just before a clk edge cleared aclk registers asynchronously while they fed live clk registers.
+     - high
+     - Assertion and release both pass the two-stage synchronizers, and every register is reset synchronously from their outputs.
+     - Crossings check of the sign-off (reset scheme), and bench run ``resets``: a reset in each cycle of a transfer between the clocks.
+   * - C2
+     - After a core reset alone the block restarted enabled, with D and the settings at their reset values.
+     - high
+     - A core reset clears CTRL.ENABLE. Every start loads D, every shadowed value and the table select before the first line is accepted.
+     - Bench run ``core_reset``: ENABLE reads 0 after the reset, and a restart gives the configured latency and results.
+   * - C3
+     - New gains and offsets acted one line late, and the first lines after reset used T = 0.
+     - medium
+     - The statistics pass computes thresholds for both the current and the pending settings, and an apply takes them with the same line. A start computes them before the first line.
+     - Bench run ``regions``: offsets and class map changed by one apply, and the first lines after a start judged with the offsets.
+   * - C4
+     - A table access near the line start split an apply, or a shadow write landed in the active table.
+     - medium
+     - The swap happens only at the line start that copies the settings, table writes get SLVERR while an apply is pending, and each access keeps the macro selected when it was accepted.
+     - Bench runs ``apply_race`` and ``regions``: a table write while pending gets SLVERR.
+   * - C5
+     - Hold between clk and aclk was signed off with no skew between their ports.
+     - medium
+     - 0.15 ns of port skew is added to the inter-clock uncertainty in both directions, and the integration notes state the limit.
+     - Sign-off timing in both modes at both corners.
+   * - C6
+     - Clamping the phase accumulator gave a wrong left neighbour in compared columns.
+     - medium
+     - Only the value that selects the window is clamped, the accumulators wrap, and the sticky bit is set only by compared pixels.
+     - Bench run ``phase``: thetaL starting near -3.4 with a slope, no false flags, and CLAMP bits only from compared pixels.
+
+2. Status
+=========
+
+The results of the bench runs named in Table 1.1 are kept in the
+verification plan. Table 2.1 gives the state of each finding's test or run on
+the current design.
+
+.. list-table:: Table 2.1 Coverage status
+   :header-rows: 1
+   :widths: 10 90
+
+   * - no.
+     - status
+   * - R1
+     - not yet run
+   * - R2
+     - not yet run
+   * - R3
+     - not yet run
+   * - R4
+     - not yet run
+   * - R5
+     - not yet run
+   * - R6
+     - not yet run
+   * - R7
+     - not yet run
+   * - R8
+     - not yet run
+   * - R9
+     - not yet run
+   * - R10
+     - not yet run
+   * - C1
+     - not yet run
+   * - C2
+     - not yet run
+   * - C3
+     - not yet run
+   * - C4
+     - not yet run
+   * - C5
+     - not yet run
+   * - C6
+     - not yet run
