@@ -299,9 +299,10 @@ starts that the block does not accept (datapath stopped) do not start a
 statistics pass. After a core reset M_k is 0. When the datapath starts
 (Section 4.1), the active thresholds are computed from the current means
 with the newly loaded gains and offsets, so that every line is judged with
-thresholds that match its settings. Alpha is at most 8; a mean held to
-eight fraction bits does not stall below the true line mean for alpha up
-to 8.
+thresholds that match its settings. Alpha is at most 8. Because the mean
+holds eight fraction bits and the update is rounded, it settles within
+2^(alpha - 1) / 256 of a steady line mean, half a count at alpha = 8, where
+an integer mean would stall up to 2^alpha counts away.
 
 The statistics pass of line m begins within 16 cycles after the line start
 of line m + 1 has passed the centre delay (cycle s + D + 4 for a line start
@@ -343,7 +344,9 @@ Writing ``CTRL.ENABLE`` = 0 stops the datapath: line starts that arrive more
 than 8 cycles after the write's response are not accepted, the line in
 flight completes with its fixed latency, and ``STATUS.IDLE`` reads 1 once its
 last word has left the east pins. A stop before the start has been taken
-cancels it and clears ``APPLY.PENDING``.
+cancels it and clears ``APPLY.PENDING``. A stop also discards an apply that
+is still pending, since the next start loads every setting. A write of
+``CTRL.ENABLE`` = 1 while the datapath is running changes nothing.
 
 D is the integer pitch delay floor(P + 1/2), computed from PITCH
 (P in 1/16 pixel) as (PITCH + 8) >> 4. It changes the latency, so the core
@@ -410,9 +413,9 @@ and a read address are presented in the same cycle, the write is taken
 first. An apply is taken only at a line start, so no register write can meet
 it inside the core. An AXI read of the active table and the datapath's read
 of the same word meet on different macro ports and both return the stored
-word. The write of a statistics result and an AXI read of ``MEAN`` or
-``THRESH`` in the same cycle return the old or the new value; the order is
-free.
+word. The write of a statistics result and an AXI read of ``MEAN`` in the same
+cycle return the old or the new value; the order is free. ``THRESH`` shows
+the active thresholds, which change only at a line start.
 
 5. Clocks, resets and modes
 ===========================
@@ -442,12 +445,14 @@ macro inputs hold chip select and write enable inactive during reset.
    item      core reset ``rst_n``                AXI reset ``aresetn``
    ========  ==================================  ==================================
    clears    datapath, pipeline flags, means,    every AXI register to its default
-             thresholds, statistics, status,     (datapath stopped), the AXI slave
+             thresholds, statistics, STATUS,     (datapath stopped), the AXI slave
+             LINE_ERRORS, CLAMP,
              D and the core's copies to
              defaults, ``CTRL.ENABLE``,
              ``APPLY.PENDING``
-   keeps     AXI registers other than ENABLE     the core's D, copies, means and
-             and PENDING, region table contents  thresholds, the line in flight
+   keeps     AXI registers other than ENABLE     the core's D, copies, means,
+             and PENDING, region table contents  thresholds, LINE_ERRORS, CLAMP
+                                                 and the line in flight
    pixels    not accepted                        line in flight completes, no new
                                                  line accepted
    AXI       live; core resources give SLVERR    ``AWREADY``, ``WREADY`` and
@@ -542,17 +547,60 @@ Smaller TAPS values keep L0 = 10.
 --------
 
 At the first synthesis the cells were counted for TAPS = 2, 3 and 4
-(runs/README.rst), and TAPS was set to the value nearest 38,000 cells.
+(run table of the implementation records), and TAPS was set to the value nearest 38,000 cells.
 
 7. Floorplan and power
 ======================
 
-See Sections 7 and 8 of the physical plan in ``doc/floorplan.rst``.
+The floorplan, power grid and manufacturability rules are given in the
+physical section of this specification (to be merged here at RTL freeze).
 
-8. Verification
+8. Clocking and timing budgets
+==============================
+
+8.1 Clock trees
+---------------
+
+The ``clk`` tree drives the registers, the clock gates and all sixteen macro
+clock pins, balanced together, with a target skew of 250 ps at the slow
+corner. The ``aclk`` tree is balanced against ``clk`` at the AXI boundary,
+because the two clocks are synchronous and paths between them are timed.
+Every clock net from the root down to the last buffer above the leaf
+registers is routed on met3 and met4. A net into a clock gate is part of that
+trunk.
+
+8.2 Budgets
+-----------
+
+All budgets are at ss, 1.60 V, 100 C with 0.4 ns of setup uncertainty and a
+5% derate on cells and nets (10% on the macros, which have only a typical
+view). Table 8.1 gives what is left for the block's own logic.
+
+.. table:: Table 8.1 Timing budgets
+
+   ====================  ==============================  =========================
+   path                  outside the block               left in the block
+   ====================  ==============================  =========================
+   west input            6.0 ns input delay              6.9 ns to the port register
+   east output           5.3 ns output delay             7.6 ns from the port register
+   AXI input, output     12.0 ns on a 26.67 ns clock     14.2 ns each way
+   macro read            data 0.34 to 0.48 ns after the  about 5.5 ns to the capture
+                         falling edge (typical, plus     register
+                         10%)
+   phase loop            none                            one cycle, 13.33 ns
+   clk to aclk           0.15 ns port skew               0.55 ns setup and 0.20 ns
+                                                         hold uncertainty
+   ====================  ==============================  =========================
+
+The macro address and mask pins carry a 0.04 ns slew limit in the SRAM's
+Liberty that no cell meets (buf_12 gives about 42 ps at the bare pin at ss).
+The constraints set 0.1 ns on those pins instead, and a driver stands within
+10 um of each of them.
+
+9. Verification
 ===============
 
 The bit-exact model in ``model/`` is written from this document and makes the
 stimulus and expected results in ``tests/cases/``. The testbench in ``tb/`` is
-written from this document and reads them. ``doc/verification.rst`` lists the
-runs.
+written from this document and reads them. The verification plan lists the
+runs and the design review finding that each covers.

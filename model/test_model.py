@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# test_model.py
+# Self-test of the crowberry_acc reference model
+# ----------------------------------------------------------------------
+
+import math
+import os
+import re
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+from acc_model import (                                       # noqa: E402
+    ADDR_CLASS, ADDR_CTRL, ADDR_LANE, ADDR_MEAN, ADDR_PITCH, ADDR_ALPHA,
+    ADDR_TABLE_B, ADDR_TABLE_SEL, ADDR_THRESH, AccModel, weight_table)
+
+SPEC = os.path.join(HERE, "..", "doc", "spec.rst")
+
+results = []
+
+
+def check(name, got, expected):
+    results.append((name, got == expected))
+    if got == expected:
+        print("ok    %s" % name)
+    else:
+        print("FAIL  %s: got %r, expected %r" % (name, got, expected))
+
+
+# ----------------------------------------------------------------------
+# Weight tables
+# ----------------------------------------------------------------------
+
+def spec_table(title):
+    """Rows of a weight table of the specification, by phase."""
+    with open(SPEC) as handle:
+        text = handle.read()
+    block = text[text.index(title):]
+    rows = {}
+    for line in block.splitlines()[1:]:
+        if rows and not line.strip():
+            break
+        fields = line.split()
+        if fields and all(re.fullmatch(r"-?\d+", f) for f in fields):
+            rows[int(fields[0])] = tuple(int(f) for f in fields[1:])
+    if sorted(rows) != list(range(16)):
+        raise ValueError("table %r not found whole in the specification" % title)
+    return tuple(rows[p] for p in range(16))
+
+
+def half_away(value):
+    return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
+
+
+def kernel_weights(weight, offsets):
+    """Weights from the rule of the specification: round, then fix tap 0."""
+    rows = []
+    for p in range(16):
+        t = p / 16.0
+        row = {k: half_away(128 * weight(k, t)) for k in offsets if k != 0}
+        row[0] = 128 - sum(row.values())
+        rows.append(tuple(row[k] for k in offsets))
+    return tuple(rows)
+
+
+def cubic(x, a=-0.5):
+    x = abs(x)
+    if x <= 1:
+        return (a + 2) * x ** 3 - (a + 3) * x ** 2 + 1
+    if x < 2:
+        return a * x ** 3 - 5 * a * x ** 2 + 8 * a * x - 4 * a
+    return 0.0
+
+
+def lagrange(k, t):
+    return {-1: t * (t - 1) / 2, 0: (1 - t) * (1 + t), 1: t * (t + 1) / 2}[k]
+
+
+def test_weights():
+    model_4 = tuple(tuple(w for _, w in row) for row in weight_table(4))
+    model_3 = tuple(tuple(w for _, w in row) for row in weight_table(3))
+    model_2 = tuple(tuple(w for _, w in row) for row in weight_table(2))
+    check("TAPS = 4 weights equal Table 3.3", model_4,
+          spec_table("Table 3.3 Weights"))
+    check("TAPS = 3 weights equal Table 3.4", model_3,
+          spec_table("Table 3.4 Weights"))
+    check("TAPS = 2 weights follow w0 = 128 - 8p, w1 = 8p", model_2,
+          tuple((128 - 8 * p, 8 * p) for p in range(16)))
+    check("Table 3.3 follows the cubic convolution rule", model_4,
+          kernel_weights(lambda k, t: cubic(k - t), (-1, 0, 1, 2)))
+    check("Table 3.4 follows the quadratic Lagrange rule", model_3,
+          kernel_weights(lagrange, (-1, 0, 1)))
+    check("every row sums to 128", {sum(r) for r in model_4 + model_3 + model_2}, {128})
+
+
+# ----------------------------------------------------------------------
+# Datapath helpers
+# ----------------------------------------------------------------------
+
+def started_model(pitch, lanes, classes, codes, alpha=4, taps=4):
+    model = AccModel(taps)
+    model.write(ADDR_PITCH, pitch)
+    model.write(ADDR_ALPHA, alpha)
+    for k, (offset, gain) in enumerate(classes):
+        model.write(ADDR_CLASS + 4 * k, offset | gain << 16)
+    for lane, registers in enumerate(lanes):
+        for field, value in enumerate(registers):
+            model.write(ADDR_LANE + 32 * lane + 4 * field, value & 0xFFFFFFFF)
+    model.write(ADDR_TABLE_SEL, 1)
+    for column in range(256):
+        model.write(ADDR_TABLE_B + 4 * column, codes)
+    model.write(ADDR_CTRL, 1)
+    idle(model, 100)
+    return model
+
+
+def idle(model, cycles):
+    for _ in range(cycles):
+        model.step(0, 0, [0] * 8)
+
+
+def send_line(model, taps_values, blanking=16):
+    start = model.cycle
+    for column in range(256):
+        model.step(1, 1 if column == 0 else 0, [taps_values[t][column] for t in range(8)])
+    idle(model, blanking)
+    return start
+
+
+def lane_field(word, lane):
+    return word >> (13 * lane) & 0x1FFF
+
+
+# ----------------------------------------------------------------------
+# Hand-computed cases
+# ----------------------------------------------------------------------
+
+def test_interpolation():
+    # D = 8. Lane 0 reads its right neighbour at +0.5 (p = 8), lane 1 its
+    # left one at -1.25 (i = -2, p = 12), lanes 2 to 4 saturate or clamp.
+    lanes = [(0x8000, 0, 0, 0, 0), (0, -0x14000, 0, 0, 0), (0, 0, 0, 0, 0),
+             (0, 0, 0, 0, 0), (0x8000, 0, 0, 0, 0)] + [(0, 0, 0, 0, 0)] * 3
+    model = started_model(128, lanes, [(10, 0)] * 8, 0)
+    values = [[1000] * 256 for _ in range(8)]
+    column = 20
+
+    values[0][column] = 300
+    values[0][27:31] = [100, 200, 400, 800]
+    values[1][column] = 2000
+    values[1][12:16] = [3000, 1500, 1000, 500]
+    values[2] = [0] * 256
+    values[2][column] = 4095
+    values[3] = [4095] * 256
+    values[3][column] = 0
+    values[4][column] = 4095
+    values[4][27:31] = [0, 4095, 4095, 0]
+
+    start = send_line(model, values)
+    idle(model, 100)
+    care, valid, line_start, word = model.output(start + column + 8 + 10)
+
+    # R = (-8*100 + 72*200 + 72*400 - 8*800 + 64) >> 7 = 36064 >> 7 = 281,
+    # L = 1000, so dR = 19 is chosen and both exceed T = 10.
+    check("right interpolation at p = 8", lane_field(word, 0), 0x1000 | 19)
+    # L = (-3*500 + 29*1000 + 111*1500 - 9*3000 + 64) >> 7 = 167064 >> 7
+    # = 1305, R = 1000, so dL = 695 is chosen.
+    check("mirrored left interpolation at i = -2, p = 12", lane_field(word, 1),
+          0x1000 | 695)
+    check("difference saturates at +2047", lane_field(word, 2), 0x1000 | 0x7FF)
+    check("difference saturates at -2048", lane_field(word, 3), 0x1000 | 0x800)
+    # (72*4095 + 72*4095 + 64) >> 7 = 4607 is clamped to 4095, so dR = 0.
+    check("interpolated neighbour clamps at 4095", lane_field(word, 4), 0)
+    check("output word is valid, not a line start", (care, valid, line_start), (1, 1, 0))
+
+
+def test_statistics():
+    # D = 9. Lane 0 alternates 1000 and 1003, so every compared pixel has
+    # min(mL, mR) = 3. Lanes 1 to 7 are masked.
+    model = started_model(144, [(0, 0, 0, 0, 0)] * 8,
+                          [(20, 0x38), (33, 0x50)] + [(40, 0)] * 6,
+                          0x88888880, alpha=2)
+    values = [[1000 + 3 * (c % 2) for c in range(256)]] + [[500] * 256] * 7
+    for _ in range(3):
+        send_line(model, values)
+    idle(model, 40)
+
+    # Line 0: columns 11 to 244 are compared, N = 234, S = 702, Q = 768.
+    # Pass during line 1: M = 0 + ((768 - 0 + 2) >> 2) = 192,
+    # T = 20 + ((56*192 + 2048) >> 12) = 23, active from line 2.
+    # Pass during line 2: M = 192 + ((768 - 192 + 2) >> 2) = 336,
+    # T = 20 + ((56*336 + 2048) >> 12) = 25.
+    check("running mean after two passes", model.read(ADDR_MEAN)[0], 336)
+    check("mean of an empty class is kept", model.read(ADDR_MEAN + 4)[0], 0)
+    check("threshold of line 2", model.line_log[2].thresholds[0], 23)
+    check("threshold of line 1 is the start value", model.line_log[1].thresholds[0], 20)
+    check("threshold of an empty class", model.line_log[2].thresholds[1], 33)
+    send_line(model, values)
+    idle(model, 40)
+    check("threshold after the next line start", model.read(ADDR_THRESH)[0], 25)
+
+
+def test_latency():
+    for taps in (2, 3, 4):
+        for pitch in (128, 136, 1024, 1936):
+            delay = (pitch + 8) >> 4
+            model = started_model(pitch, [(0, 0, 0, 0, 0)] * 8, [(40, 0)] * 8, 0, taps=taps)
+            start = send_line(model, [[800] * 256] * 8)
+            idle(model, 200)
+            valid = [c for c in range(model.cycle) if model.output(c)[1]]
+            check("TAPS = %d, D = %d: results from D + 10 to D + 265" % (taps, delay),
+                  (valid[0] - start, valid[-1] - start, len(valid),
+                   model.output(valid[0])[2]),
+                  (delay + 10, delay + 265, 256, 1))
+
+
+def main():
+    test_weights()
+    test_interpolation()
+    test_statistics()
+    test_latency()
+    passed = sum(1 for _, good in results if good)
+    failed = len(results) - passed
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
