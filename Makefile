@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Model, flow, checks and sign-off of crowberry_acc
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+TAPS         ?= 4
+FLOW_VARIANT ?= base
+
+# ----------------------------------------------------------------------
+# Flow paths
+# ----------------------------------------------------------------------
+
+ORFS_HOME := $(CURDIR)/build/orfs
+RESULTS   := $(ORFS_HOME)/results/sky130hd/crowberry_acc/$(FLOW_VARIANT)
+LOGS      := $(ORFS_HOME)/logs/sky130hd/crowberry_acc/$(FLOW_VARIANT)
+REPORTS   := $(ORFS_HOME)/reports/sky130hd/crowberry_acc/$(FLOW_VARIANT)
+STAMPS    := $(ORFS_HOME)/stamps/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) \
+         FLOW_VARIANT=$(FLOW_VARIANT) TAPS=$(TAPS) $(ORFS_ARGS)
+
+SIGNOFF_CONFIG := signoff/crowberry_acc.toml
+LIB_DIR        := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIBS      := $(LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                  $(LIB_DIR)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+SDC        := constraints/crowberry_acc_func.sdc constraints/crowberry_acc_shift.sdc
+FLOW_SETUP := flow/config.mk flow/physical.mk $(sort $(wildcard flow/platform/*.py))
+PHYSICAL   := $(sort $(wildcard flow/pdn.tcl flow/floorplan/*.tcl flow/rules/*.tcl))
+
+SYNTH_INPUTS     := $(RTL) $(SDC) $(FLOW_SETUP)
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scan_replace.tcl $(PHYSICAL)
+GPLACE_INPUTS    := $(STAMPS)/floorplan flow/scan_stitch.tcl
+PLACE_INPUTS     := $(STAMPS)/gplace
+CTS_INPUTS       := $(STAMPS)/place flow/post_cts.tcl
+ROUTE_INPUTS     := $(STAMPS)/cts
+FINAL_INPUTS     := $(STAMPS)/route
+
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND) runs COMMAND unless the sha256
+# of the inputs and settings equals the stamp of the last good run and the
+# output is still there. Dates are not looked at.
+define stage
+	@mkdir -p $(STAMPS)
+	@digest=$$( (echo "TAPS=$(TAPS) $(ORFS_ARGS)"; sha256sum $(2)) | sha256sum | cut -c1-64); \
+	if [ -e "$(3)" ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$digest" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(4); \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  echo "$$digest" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------
+# Model and RTL
+# ----------------------------------------------------------------------
+
+.PHONY: lint cases model-test
+
+lint:
+	@mkdir -p $(ORFS_HOME)
+	yosys -q -l $(ORFS_HOME)/lint.log -p "read_liberty -lib $(LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib; \
+	  read_liberty -lib $(LIB_DIR)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib; \
+	  read_slang --top crowberry_acc -G TAPS=$(TAPS) $(RTL); hierarchy -check -top crowberry_acc"
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# ----------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------
+
+.PHONY: synth floorplan gplace place cts route final
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	$(PYTHON) scripts/synth_summary.py $(REPORTS)/synth_stat.txt
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
+
+# Global placement alone, with the scan chains stitched
+gplace: floorplan
+	$(call stage,gplace,$(GPLACE_INPUTS),$(RESULTS)/3_3_place_gp.odb,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: gplace
+	$(call stage,place,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(ORFS) do-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(ORFS) do-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+.PHONY: check-placed signoff ci
+
+# Constraints, macros, supplies and scan chains of the placed database
+check-placed: gplace
+	$(PYTHON) scripts/check_log_warnings.py $(LOGS)
+	for sdc in $(SDC); do \
+	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$$sdc CHECK_LIBS="$(SLOW_LIBS)" \
+	    $(OPENROAD) -no_splash -threads 4 -exit scripts/check_constrained.tcl; \
+	done
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) -no_splash -threads 4 -exit scripts/check_macros.tcl
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) -no_splash -threads 4 -exit scripts/check_power_grid.tcl
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	  $(OPENROAD) -no_splash -threads 4 -exit scripts/check_scan_chains.tcl
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# CI places without timing to stay near 20 minutes, since none of its
+# checks reads slack.
+CI_FLOW := FLOW_VARIANT=ci ORFS_ARGS=GPL_TIMING_DRIVEN=0
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory check-placed $(CI_FLOW)
+	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_HOME)/results/sky130hd/crowberry_acc/ci/3_3_place_gp.odb
+	if [ -e scripts/check_floorplan.py ]; then \
+	  $(PYTHON) scripts/check_floorplan.py $(ORFS_HOME)/results/sky130hd/crowberry_acc/ci/3_3_place_gp.odb; \
+	fi

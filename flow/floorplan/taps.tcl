@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# taps.tcl
+# Row cut at the macros, well taps
+# ----------------------------------------------------------------------
+
+# Rows stop 4 um short of a macro side and one row short of its faces.
+# Taps at 14 um in a checkerboard keep every cell within 15 um of a tap in
+# both wells, also in the single rows that border a macro face.
+tapcell \
+  -distance 14 \
+  -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x 4.0 \
+  -halo_width_y 2.72

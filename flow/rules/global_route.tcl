@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------
+# global_route.tcl
+# Padding, layers and adjustments before global routing
+# ----------------------------------------------------------------------
+
+set rules_dir [file dirname [info script]]
+source [file join $rules_dir padding.tcl]
+source [file join $rules_dir routing_layers.tcl]
+
+# Capacity taken off met1 and met2 for pin access around dense cells
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
