@@ -9,7 +9,7 @@ SHELL        := /bin/bash
 
 PYTHON       ?= python3
 OPENROAD     ?= openroad
-TAPS         ?= 4
+TAPS         ?= 2
 FLOW_VARIANT ?= base
 
 # ----------------------------------------------------------------------

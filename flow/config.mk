@@ -20,7 +20,7 @@ export PLATFORM           = sky130hd
 
 export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-TAPS                     ?= 4
+TAPS                     ?= 2
 export VERILOG_TOP_PARAMS = TAPS $(TAPS)
 
 # The flow reads the func constraints with scan_en left free, so that the

@@ -12,7 +12,9 @@ import sys
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SRAM_DIR = "sky130A/libs.ref/sky130_sram_macros"
 
-# Buses whose 0.04 ns pin limit is dropped. The SDC sets 0.1 ns on them.
+# Buses whose 0.04 ns pin limit, met by no cell, becomes 0.1 ns. OpenSTA
+# takes no max_transition on a pin from an SDC, so the run-time view
+# carries the limit that repair must meet.
 RELAXED_BUSES = ("addr0", "addr1", "wmask0")
 
 ANTENNA_LINE = "ANTENNAGATEAREA 0.06 ;"
@@ -43,7 +45,7 @@ def relax_liberty(text):
             if (bus in RELAXED_BUSES and depth == 1
                     and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line)):
                 removed.append(bus)
-                continue
+                line = line.replace("0.04", "0.1")
             if depth <= 0 and "}" in line:
                 bus = None
         out.append(line)
@@ -131,7 +133,7 @@ def main():
 
     state = {True: "written", False: "unchanged"}
     print(f"make_platform: {lib_out} {state[lib_written]} "
-          f"(max_transition dropped on {', '.join(RELAXED_BUSES)})")
+          f"(max_transition 0.1 ns on {', '.join(RELAXED_BUSES)})")
     print(f"make_platform: {lef_out} {state[lef_written]} "
           f"(antenna gate area on {count} inputs)")
 
