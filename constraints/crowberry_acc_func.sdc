@@ -102,12 +102,10 @@ set_input_delay  {*}$core_clock -min 0.0 [get_ports scan_en]
 # Resets
 # ----------------------------------------------------------------------
 
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$axi_clock  0.0 [get_ports aresetn]
-
 # Both resets are asynchronous and enter two-flop synchronizers only. The
 # bound keeps the spread of one reset over its synchronizers under half a
-# clk period.
+# clk period. They get no input delay, because a delay taken from the mean
+# clock arrival would add the tree's insertion delay to the bound.
 set resets [get_ports {rst_n aresetn}]
 set_max_delay 5.0 -ignore_clock_latency -from $resets
 # An asynchronous input has no hold requirement.

@@ -361,7 +361,10 @@ A write of 1 to ``APPLY.REQUEST`` while the datapath is running sets
 ``APPLY.PENDING``. The core then copies all LANE, CLASS, ALPHA and TABLE_SEL
 values together at the start of an accepted line, swaps the region tables if
 TABLE_SEL has changed, uses the thresholds computed with the new gains and
-offsets for that same line, and clears ``APPLY.PENDING``. While
+offsets for that same line, and clears ``APPLY.PENDING``. The copy is made
+when the line start reaches the apply point, cycle s + D + 4 for a line that
+starts on the pins in cycle s, and ``APPLY.PENDING`` and
+``STATUS.ACTIVE_TABLE`` change in that cycle. While
 ``APPLY.PENDING`` is 1, writes to those registers and to either region table
 complete with SLVERR and change nothing.
 

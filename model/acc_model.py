@@ -393,8 +393,10 @@ class AccModel:
         self.apply_request = None
         self.pending = False
         request["taken"] = now
+        # PENDING and STATUS change when the line start reaches the apply
+        # point, D + 4 cycles after the pins.
         for group in ("pending", "status", "active"):
-            self.mark_busy(group, now - 2, now + 40)
+            self.mark_busy(group, now - 2, now + self.core_delay + 4 + 40)
 
     # ------------------------------------------------------------------
     # Pixel evaluation

@@ -20,7 +20,7 @@ from acc_model import (                                       # noqa: E402
     LANES, LINE_LENGTH, MIN_LINE_PERIOD, OKAY, SLVERR, TAP_OFFSETS,
     phase_track, window)
 
-TAPS = 4
+TAPS = 2
 OP_TIME = 12
 POLL_READS = 2000
 EXP_MARGIN = 16
@@ -914,12 +914,14 @@ def case_apply_race():
 
     first = case.start()
     sweep = (-52, -38, -24, -10, 4, 18, 32, 48)
-    count = 4 * len(sweep) + 4
+    count = 5 * len(sweep) + 4
     starts = [first + MIN_LINE_PERIOD * n for n in range(count)]
     for rep, offset in enumerate(sweep):
-        target = 2 + 4 * rep
+        target = 2 + 5 * rep
         settings = shifted if rep % 2 == 0 else matched
-        at = None if rep == 0 else starts[target - 2] + 48
+        # The check of the previous apply waits for its later outcome too,
+        # taken at the apply point of the second line after its band.
+        at = None if rep == 0 else starts[target - 3] + delay + 48
         case.read(ADDR_APPLY, at=at)
         for lane, registers in enumerate(settings):
             for field, value in enumerate(registers):

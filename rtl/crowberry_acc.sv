@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module crowberry_acc #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
