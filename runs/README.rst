@@ -177,7 +177,52 @@ The CI times are given in Table 3.2.
 CI takes about 10.5 minutes in all, of which synthesis and global
 placement take 5.
 
-4. Not yet run
+4. Trial to global route at TAPS = 2
+====================================
+
+The run ``trial`` took the block at the shipped ``TAPS`` = 2 from synthesis
+through placement, the clock tree and timing repair to global routing, with
+8 threads, from commit ``e42fc39``'s RTL (the RTL default was still 4 then,
+and the flow passed 2). Its figures are given in Table 4.1.
+
+.. table:: Table 4.1 Run trial at TAPS = 2
+
+   ======================================  ====================================
+   figure                                  value
+   ======================================  ====================================
+   die                                     2,597.2 x 1,738.2 um (4.514 mm2)
+   utilization at floorplan, after place   46%, 49%
+   setup WNS after detailed placement      +2.45 ns at ss, ideal clocks
+   hold after detailed placement           0 violations
+   setup WNS after the tree and repair     -2.27 ns, TNS -65.1 ns, 5 endpoints
+   hold repair after the tree              3,960 buffers, +0.05 ns margin met
+   global route overflow                   147 (met2 66, met3 32, met4 49)
+   ======================================  ====================================
+
+Every setup miss after the tree ended at the first stage of the ``rst_n``
+synchronizers. The reset ports had an input delay taken from the mean clock
+arrival, so the tree's insertion delay of about 6.3 ns was added to their
+5 ns bound. The resets now have no input delay, and the bound alone
+constrains them.
+
+Global routing stopped with GRT-0116. The congestion report put 48 of the
+56 overflowing gcells in the one gcell row beside the read face of the south
+row (y = 517.5 um), 44 of them at the east end beside region table B, where
+the statistics logic is densest, and 7 beside the north face of region
+table A::
+
+    violation type: Vertical congestion
+        srcs: net:u_ring/stage1_dout\[47\] net:u_ring/stage1_dout\[48\]
+        comment: capacity:1 usage:2 overflow:1
+        bbox = (1007.4000, 517.5000) - (1014.3000, 524.4000) on Layer -
+
+A second attempt with congestion allowed went through global routing but
+stopped after repair in the incremental route (GRT-0232). The placed cells
+take the pin access of the dout1 pins in that gcell row. The run
+``trial2`` cuts the standard-cell rows three rows (8.16 um) short of every
+macro face, in place of one, so that row stays free for the pins.
+
+5. Not yet run
 ==============
 
 The clock tree, routing and finishing stages have not been run on the
