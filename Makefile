@@ -138,7 +138,7 @@ signoff: final
 CI_FLOW := FLOW_VARIANT=ci ORFS_ARGS=GPL_TIMING_DRIVEN=0
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory check-placed $(CI_FLOW)
 	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_HOME)/results/sky130hd/crowberry_acc/ci/3_3_place_gp.odb
 	if [ -e scripts/check_floorplan.py ]; then \

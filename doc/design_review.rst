@@ -120,34 +120,34 @@ the current design.
    * - no.
      - status
    * - R1
-     - not yet run
+     - Bench run ``pitch`` passes at commit ``e42fc39``, and the workload prints a latency of D + 10.
    * - R2
-     - not yet run
+     - Not run. No routed database exists yet.
    * - R3
-     - not yet run
+     - Macro offsets chosen, 12 pins of each macro on reserved tracks, 413,496 um of track interrupted (run ``trial``). The compliance report and detailed route are not run.
    * - R4
-     - not yet run
+     - Bench run ``regions`` passes at commit ``e42fc39``.
    * - R5
-     - not yet run
+     - Bench run ``apply_race`` passes at commit ``e42fc39``. The write response is swept over the uncertain band in 8 steps of 14 cycles, not in every cycle.
    * - R6
-     - not yet run
+     - Bench run ``axi_reset`` passes at commit ``e42fc39``.
    * - R7
-     - not yet run
+     - Bench run ``core_reset`` passes at commit ``e42fc39``.
    * - R8
-     - not yet run
+     - Bench run ``phase`` passes at commit ``e42fc39``.
    * - R9
-     - not yet run
+     - No RSZ-0090 in any log of run ``trial``. The electrical check at every corner is not run.
    * - R10
-     - not yet run
+     - Placement of run ``trial`` meets setup at ss with 2.45 ns to spare on every path, macro pins included, before the tree. Routed timing is not run.
    * - C1
-     - not yet run
+     - Bench run ``resets`` passes at commit ``e42fc39``. The crossings check is not run.
    * - C2
-     - not yet run
+     - Bench run ``core_reset`` passes at commit ``e42fc39``.
    * - C3
-     - not yet run
+     - Bench run ``regions`` passes at commit ``e42fc39``.
    * - C4
-     - not yet run
+     - Bench runs ``apply_race`` and ``regions`` pass at commit ``e42fc39``.
    * - C5
-     - not yet run
+     - The constraints carry the 0.15 ns budget in both modes. Sign-off timing is not run.
    * - C6
-     - not yet run
+     - Bench run ``phase`` passes at commit ``e42fc39``.

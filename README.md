@@ -8,15 +8,48 @@ by more than the threshold of its region. The block is one flat sky130hd
 level, `crowberry_acc`, with eight `sky130_sram_1kbyte_1rw1r_32x256_8`
 macros, built for 75 MHz at ss, 1.60 V, 100 C.
 
-LAYOUT_PICTURE
+![Placed block, run trial](runs/trial_place.png)
+
+The picture shows the placed block of run `trial` (commit `e42fc39`,
+`TAPS` = 2): the stage 1 banks and region table B in the south row, the
+stage 2 banks and region table A in the north row, and the datapath in the
+channel between them. The block has not been routed yet.
 
 ## Targets and results
 
-TARGETS_TABLE
+The targets are those of the specification. Each result names the run and
+the commit it comes from; "not run" means that no result exists yet.
+
+| target | limit | result | run, commit |
+|---|---|---|---|
+| throughput | 600 Mpixel/s at least | 600.02 Mpixel/s | bench `workload`, `e42fc39` |
+| latency | D + 10 cycles at most | D + 10 on every lane, every run | bench, `e42fc39` |
+| bench runs | all pass | 10 of 10 pass | `signoff --only bench`, `e42fc39` |
+| coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `signoff --only coverage`, `e42fc39` |
+| mutants | 26 of 30, 14 of 20 control | MUTANTS_RESULT | MUTANTS_RUN |
+| core clock | 13.333 ns at ss, 1.60 V, 100 C | +2.45 ns setup slack after placement (ideal clocks); -2.27 ns after the tree, on the reset bound since corrected; routed timing not run | `trial`, `e42fc39` |
+| hold | 50 ps uncertainty, ss and ff | repaired after the tree in the flow; sign-off not run | `trial`, `e42fc39` |
+| utilization | 46% at the start | 46% at floorplan, 49% placed | `trial`, `e42fc39` |
+| outline | 1.5:1, long west to east | 2,597.2 x 1,738.2 um (1.494:1), not yet fixed | `trial`, `e42fc39` |
+| size | 76,000 cells planned, 1.5 times at most | 78,970 cells (77,149 logic) at TAPS = 2 | synthesis, runs table 1.1 |
+| routing | no overflow, DRC clean | global route overflow 147 | `trial`, `e42fc39` |
+| static IR drop | 3% per rail | not run on this netlist | |
+| compliance counts | 0 each | not run (no routed database) | |
+| DRC, LVS, antennas | clean | not run | |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification and interface, the design review table, the
+reference model and its cases, the full RTL at `TAPS` = 2, the testbench
+(all ten runs pass, with coverage), the constraints of both modes, and the
+flow through placement on the designed floorplan, where the slow corner
+meets the clock with 2.45 ns to spare before the tree. `signoff run --early`
+passes on the placed database.
+
+Open: global routing overflows beside the macros' read faces (run `trial`),
+so no routed database, GDS, parasitics or sign-off result exists. The design
+is not signed off. RTL freeze has not been declared, and the outline is
+still sized from each netlist. The open items stand in `signoff/pending`.
 
 ## Building and testing
 
