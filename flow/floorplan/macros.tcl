@@ -203,3 +203,4 @@ foreach row {south north} {
     $blockage setSoft
   }
 }
+
