@@ -104,8 +104,11 @@ set_input_delay  {*}$core_clock -min 0.0 [get_ports scan_en]
 
 # Both resets are asynchronous and enter two-flop synchronizers only. The
 # bound keeps the spread of one reset over its synchronizers under half a
-# clk period. They get no input delay, because a delay taken from the mean
-# clock arrival would add the tree's insertion delay to the bound.
+# clk period. Their input delay is taken from the clock edge at the port,
+# not from the mean clock arrival, which would add the tree's insertion
+# delay to the bound.
+set_input_delay 0.0 -clock clk  [get_ports rst_n]
+set_input_delay 0.0 -clock aclk [get_ports aresetn]
 set resets [get_ports {rst_n aresetn}]
 set_max_delay 5.0 -ignore_clock_latency -from $resets
 # An asynchronous input has no hold requirement.

@@ -222,7 +222,54 @@ take the pin access of the dout1 pins in that gcell row. The run
 ``trial2`` cuts the standard-cell rows three rows (8.16 um) short of every
 macro face, in place of one, so that row stays free for the pins.
 
-5. Not yet run
+5. Trial2: rows cut at the macro faces
+======================================
+
+The run ``trial2`` repeated ``trial`` from the floorplan, with the standard
+cell rows stopping three rows (8.16 um) short of every macro face in place of
+one, and with the reset bound read from the port's clock edge. Its figures are
+given in Table 5.1, beside those of ``trial``.
+
+.. table:: Table 5.1 Trial and trial2 at TAPS = 2
+
+   ======================================  ===============  ===============
+   figure                                  trial            trial2
+   ======================================  ===============  ===============
+   utilization after placement             49%              49%
+   setup WNS after the tree and repair     -2.27 ns         +0.023 ns
+   hold buffers after the tree             3,960            1,927
+   utilization after the tree              \-               50%
+   global route overflow                   147              0
+   ======================================  ===============  ===============
+
+Global routing of ``trial2`` ended with no overflow on any layer::
+
+    met1            468775        188686           40.25%             0 /  0 /  0
+    met2            495460        177595           35.84%             0 /  0 /  0
+    met3            526279        175263           33.30%             0 /  0 /  0
+    met4            216246         38238           17.68%             0 /  0 /  0
+
+6. Run table
+============
+
+Table 6.1 lists every run that decided something. Hold is the worst hold
+slack at the fast corner where the flow reported it.
+
+.. table:: Table 6.1 Runs
+
+   ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
+   run       TAPS  stage reached      WNS (ns)    TNS (ns)   hold        overflow  DRC    area (um2)
+   ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
+   base      4     global placement   +2.285      0          +0.032      \-        \-     2,371,540
+   trial     2     global route       -2.27       -65.1      repaired    147       \-     2,166,759
+   trial2    2     global route       +0.023      \-         repaired    0         \-     2,214,674
+   ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
+
+The area is that of the cells and macros, as the flow reports it. The WNS
+of ``base`` is at global placement with ideal clocks, and those of ``trial``
+and ``trial2`` after the tree and its repair, at the slow corner.
+
+7. Not yet run
 ==============
 
 The clock tree, routing and finishing stages have not been run on the
