@@ -592,28 +592,28 @@ that netlist is then fixed as a die and core area.
 
 The channels follow from the macro rows, as listed in Table 7.1. The
 heights of S and B and the widths of the west margin and the gaps are
-fixed. Channel A and the east margin take what the core leaves. The current
-netlist has 113,500 cells and 0.78 mm2 of cells after scan replacement,
-nearly twice the planned area, so its core is larger than planned.
+fixed. Channel A and the east margin take what the core leaves. The netlist of
+run ``trial`` (``TAPS`` = 2) has 78,970 cells and 0.51 mm2 of cells before
+scan replacement, so its core is larger than planned.
 
 .. table:: Table 7.1 Main sizes
 
    ===================  =============  =============  =====================================
-   item                 plan (um)      current (um)   contents
+   item                 plan (um)      trial (um)     contents
    ===================  =============  =============  =====================================
-   core                 2,510 x 1,670  2,692 x 1,792  cells and macros at 46%
+   core                 2,510 x 1,670  2,577 x 1,716  cells and macros at 46%
    channel S (south)    110            109.9          stage 1 write registers and write
                                                       bus, port 0 of region table B
    south macro row      397.5          397.5          stage 1 banks 0 to 2, region table B
-   channel A (middle)   600            720.3          capture registers, lanes, output
+   channel A (middle)   600            644.4          capture registers, lanes, output
                                                       stage
    north macro row      397.5          397.5          stage 2 banks 0 to 2, region table A
-   channel B (north)    170            167.3          stage 2 write registers, port 0 of
+   channel B (north)    170            167.0          stage 2 write registers, port 0 of
                                                       region table A, AXI slave
    west margin          230            230.9          input port registers, right window,
                                                       turn of the stage 1 write bus into S
    gap between macros   70             68.5 to 72.2   port 0 and port 1 address drivers
-   east margin          150            332.6          statistics engine, register file
+   east margin          150            217.6          statistics engine, register file
    ===================  =============  =============  =====================================
 
 Channel B is higher than S because the stage 2 write data comes from the
@@ -642,8 +642,8 @@ both read faces look into channel A and both write faces look outward.
 
 The macros are found by their master and by instance-name patterns that
 accept both ``.`` and ``/`` as hierarchy separator. Their placement is
-given in Table 7.2 for the current netlist (core 2,691.92 x 1,792.48 um,
-with its origin at 10.12, 10.88 um). The x positions do not depend on the
+given in Table 7.2 for the netlist of run ``trial`` (core 2,576.92 x
+1,716.32 um, with its origin at 10.12, 10.88 um). The x positions do not depend on the
 core size. The y position of the north row follows the core height.
 
 .. table:: Table 7.2 Macro placement
@@ -656,10 +656,10 @@ core size. The y position of the north row follows the core height.
    ``u_ring/u_stage1_bank1/u_sram``            R0    south  793.04    120.80    2.76   12
    ``u_ring/u_stage1_bank2/u_sram``            R0    south  1,341.36  120.80    1.38   12
    ``u_control/u_stats/u_table_b/u_sram``      R0    south  1,889.68  120.80    0.00   12
-   ``u_ring/u_stage2_bank0/u_sram``            MX    north  241.04    1,238.60  0.92   12
-   ``u_ring/u_stage2_bank1/u_sram``            MX    north  793.04    1,238.60  2.76   12
-   ``u_ring/u_stage2_bank2/u_sram``            MX    north  1,341.36  1,238.60  1.38   12
-   ``u_control/u_stats/u_table_a/u_sram``      MX    north  1,889.68  1,238.60  0.00   12
+   ``u_ring/u_stage2_bank0/u_sram``            MX    north  241.04    1,162.70  0.92   12
+   ``u_ring/u_stage2_bank1/u_sram``            MX    north  793.04    1,162.70  2.76   12
+   ``u_ring/u_stage2_bank2/u_sram``            MX    north  1,341.36  1,162.70  1.38   12
+   ``u_control/u_stats/u_table_a/u_sram``      MX    north  1,889.68  1,162.70  0.00   12
    ==========================================  ====  =====  ========  ========  =====  ========
 
 Each macro first takes the slot that the west margin and the gaps give, on

@@ -1085,11 +1085,19 @@ def case_axi_reset():
     first = case.start()
     starts = [first + MIN_LINE_PERIOD * n for n in range(5)]
 
+    # Every shadowed register gets a value with each byte set, unapplied, so
+    # that the read-back after the reset shows the reset of every byte.
+    marked = [lane_address(lane, field) for lane in range(LANES) for field in range(5)]
+    marked += [ADDR_CLASS + 4 * k for k in range(8)]
+    widths = [20, 20, 24, 24, 16] * LANES + [24] * 8
+    for index, (address, width) in enumerate(zip(marked, widths)):
+        value = 0x5A0A5A if address >= ADDR_CLASS and address < ADDR_CLASS + 32 else 0x5A5A5A
+        case.write(address, value & ((1 << width) - 1), at=starts[1] + 40 if index == 0 else None)
+
     reset = case.even(starts[4] + 100)
     case.axi_reset(reset, 16)
     case.read(ADDR_CTRL, at=reset + 32 + 24)
-    for address in (ADDR_APPLY, ADDR_PITCH, ADDR_ALPHA, ADDR_TABLE_SEL, ADDR_CLASS + 8,
-                    lane_address(1, 0), lane_address(6, 2)):
+    for address in [ADDR_APPLY, ADDR_PITCH, ADDR_ALPHA, ADDR_TABLE_SEL] + marked:
         case.read(address)
     case.write(table_address(1, 125), 0x22222222)
     case.write(table_address(0, 125), 0x33333333)

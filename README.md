@@ -26,7 +26,7 @@ the commit it comes from; "not run" means that no result exists yet.
 | latency | D + 10 cycles at most | D + 10 on every lane, every run | bench, `e42fc39` |
 | bench runs | all pass | 10 of 10 pass | `signoff --only bench`, `e42fc39` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `signoff --only coverage`, `e42fc39` |
-| mutants | 26 of 30, 14 of 20 control | 24 of 30 over all modules (open), 18 of 20 in control logic | `signoff --only mutants`, `e42fc39` |
+| mutants | 26 of 30, 14 of 20 control | 25 of 30 over all modules (open), 17 of 20 in control logic | `signoff --only mutants`, run of this commit's cases |
 | core clock | 13.333 ns at ss, 1.60 V, 100 C | +2.45 ns setup slack after placement (ideal clocks); -2.27 ns after the tree, on the reset bound since corrected; routed timing not run | `trial`, `e42fc39` |
 | hold | 50 ps uncertainty, ss and ff | repaired after the tree in the flow; sign-off not run | `trial`, `e42fc39` |
 | utilization | 46% at the start | 46% at floorplan, 49% placed | `trial`, `e42fc39` |
