@@ -72,4 +72,6 @@ export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL         = $(PHYSICAL_DIR)/rules/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(PHYSICAL_DIR)/rules/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PHYSICAL_DIR)/rules/clock_guides.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PHYSICAL_DIR)/rules/post_global_route.tcl
+# antenna repair runs in the hook, with the padding kept
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

@@ -249,6 +249,24 @@ Global routing of ``trial2`` ended with no overflow on any layer::
     met3            526279        175263           33.30%             0 /  0 /  0
     met4            216246         38238           17.68%             0 /  0 /  0
 
+The first global route of ``trial2`` stopped after antenna repair with
+DPL-0011, because ``repair_antennas`` had put diodes beside four padded
+flip-flops::
+
+    [INFO GRT-0015] Inserted 32 diodes.
+    [WARNING DPL-0011] Padding check failed (4).
+     g_lane\[5\].u_lane/u_left/neighbour\[5\]$_SDFF_PP0_
+
+The flow's own antenna repair is now switched off, and a hook after global
+routing runs ``repair_antennas -iterations 5 -ratio_margin 30``, legalizes
+the diodes with the padding and checks the placement. The rerun from the
+tree passed global routing with no overflow, a setup WNS of +0.009 ns and a
+hold margin of 0.052 ns after repair on global-route parasitics, and every
+one of the 1,717 clock nets guided on met3 and met4. The repair inserted
+11,270 diodes over its iterations and left 12 nets with antenna violations
+for the detailed router. That margin inserts far more diodes than the 32 of
+the flow's default, and should be revisited.
+
 6. Run table
 ============
 
@@ -262,12 +280,14 @@ slack at the fast corner where the flow reported it.
    ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
    base      4     global placement   +2.285      0          +0.032      \-        \-     2,371,540
    trial     2     global route       -2.27       -65.1      repaired    147       \-     2,166,759
-   trial2    2     global route       +0.023      \-         repaired    0         \-     2,214,674
+   trial2    2     global route       +0.009      \-         +0.052      0         \-     2,214,674
    ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
 
-The area is that of the cells and macros, as the flow reports it. The WNS
-of ``base`` is at global placement with ideal clocks, and those of ``trial``
-and ``trial2`` after the tree and its repair, at the slow corner.
+The area is that of the cells and macros, as the flow reports it after the
+tree. The WNS of ``base`` is at global placement with ideal clocks, that of
+``trial`` after the tree and its repair, and that of ``trial2`` after repair
+on global-route parasitics, all at the slow corner. Hold is the margin that
+the flow's repair reached.
 
 7. Not yet run
 ==============
