@@ -27,12 +27,12 @@ the commit it comes from; "not run" means that no result exists yet.
 | bench runs | all pass | 10 of 10 pass | `signoff --only bench`, `e42fc39` |
 | coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | `signoff --only coverage`, `e42fc39` |
 | mutants | 26 of 30, 14 of 20 control | 25 of 30 over all modules (open), 17 of 20 in control logic | `signoff --only mutants`, run of this commit's cases |
-| core clock | 13.333 ns at ss, 1.60 V, 100 C | +2.45 ns setup slack after placement (ideal clocks); -2.27 ns after the tree, on the reset bound since corrected; routed timing not run | `trial`, `e42fc39` |
-| hold | 50 ps uncertainty, ss and ff | repaired after the tree in the flow; sign-off not run | `trial`, `e42fc39` |
+| core clock | 13.333 ns at ss, 1.60 V, 100 C | +2.45 ns after placement (ideal clocks); +0.023 ns after the tree; +0.009 ns after repair on global-route parasitics; routed timing not run | `trial`, `trial2`, `870a76d` |
+| hold | 50 ps uncertainty, ss and ff | flow repair reached its 0.05 ns margin after global route; sign-off not run | `trial2`, `870a76d` |
 | utilization | 46% at the start | 46% at floorplan, 49% placed | `trial`, `e42fc39` |
 | outline | 1.5:1, long west to east | 2,597.2 x 1,738.2 um (1.494:1), not yet fixed | `trial`, `e42fc39` |
 | size | 76,000 cells planned, 1.5 times at most | 78,970 cells (77,149 logic) at TAPS = 2 | synthesis, runs table 1.1 |
-| routing | no overflow, DRC clean | global route overflow 147 | `trial`, `e42fc39` |
+| routing | no overflow, DRC clean | global route: 0 overflow (147 before the rows were cut at the macro faces); detailed route not finished | `trial2`, `870a76d` |
 | static IR drop | 3% per rail | not run on this netlist | |
 | compliance counts | 0 each | not run (no routed database) | |
 | DRC, LVS, antennas | clean | not run | |
@@ -46,8 +46,9 @@ flow through placement on the designed floorplan, where the slow corner
 meets the clock with 2.45 ns to spare before the tree. `signoff run --early`
 passes on the placed database.
 
-Open: global routing overflows beside the macros' read faces (run `trial`),
-so no routed database, GDS, parasitics or sign-off result exists. The design
+Open: global routing is clean since the standard-cell rows stop three rows
+short of every macro face (run `trial2`), but detailed routing has not
+finished, so no routed database, GDS, parasitics or sign-off result exists. The design
 is not signed off. RTL freeze has not been declared, and the outline is
 still sized from each netlist. The open items stand in `signoff/pending`.
 
