@@ -63,12 +63,6 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Floorplan
 # ----------------------------------------------------------------------
 
-ifeq ($(strip $(DIE_AREA)),)
-CORE_UTILIZATION  ?= 46
-CORE_ASPECT_RATIO ?= 0.6667
-export CORE_UTILIZATION CORE_ASPECT_RATIO
-endif
-
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # ----------------------------------------------------------------------

@@ -31,13 +31,10 @@ export ADDITIONAL_GDS  += $(SRAM_GDS)
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Utilization counts cells and macros over the core, as the placer does.
-# A fixed DIE_AREA and CORE_AREA replace it once the netlist is frozen.
-ifeq ($(strip $(DIE_AREA)),)
-export CORE_UTILIZATION  = 46
-export CORE_ASPECT_RATIO = 0.6667
-endif
-export CORE_MARGIN       = 10
+# Outline of the frozen netlist, sized at 46% utilization counting cells
+# and macros over the core, as the placer does, 1.5:1 west to east.
+export DIE_AREA  = 0 0 2597.21 1738.225
+export CORE_AREA = 10.12 10.88 2587.04 1727.2
 
 export MACRO_PLACEMENT_TCL  = $(PHYSICAL_DIR)/floorplan/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PHYSICAL_DIR)/floorplan/pins.tcl
@@ -75,3 +72,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PHYSICAL_DIR)/rules/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PHYSICAL_DIR)/rules/post_global_route.tcl
 # antenna repair runs in the hook, with the padding kept
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Run trial2 reached its floor of violations by the 16th pass and gained
+# nothing in the next 16, so later passes are left to the ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -17,6 +17,7 @@ set bank_gap        70.0
 set track_origin    0.46
 set reserved_pitch  3.68
 set reserved_width  0.30
+set pin_clearance   0.40
 
 # A top macro edge 0.8 um above a multiple of 6.9 um routed clean on this
 # SRAM, other phases overflowed at the face, so both rows are snapped to it.
@@ -123,7 +124,8 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-# Count the pins whose met4 shape overlaps a reserved track's keep-out.
+# Count the pins whose met4 shape overlaps a reserved track's keep-out or
+# lies closer to it than the clearance, since each opens the track at the face.
 proc reserved_pin_count { origin_x pin_spans origin pitch width } {
   set half  [expr { $width / 2.0 }]
   set count 0
@@ -159,7 +161,7 @@ foreach entry $placement {
   for { set step 0 } { $step < $steps } { incr step } {
     set dx [expr { $step * $site_width }]
     set count [reserved_pin_count [expr { $slot_x + $dx }] $pin_spans \
-      $track_origin $reserved_pitch $reserved_width]
+      $track_origin $reserved_pitch [expr { $reserved_width + 2.0 * $pin_clearance }]]
     if { $best_count < 0 || $count < $best_count } {
       set best_count $count
       set best_dx $dx

@@ -6,13 +6,15 @@
 set track_origin   0.46
 set reserved_pitch 3.68
 set reserved_width 0.30
-set face_reach     1.0
+set face_reach     3.0
+set pin_clearance  0.40
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set met4  [[[ord::get_db] getTech] findLayer met4]
 set die   [$block getDieArea]
 set half  [expr { int(round($reserved_width * $dbu / 2.0)) }]
+set clear [expr { int(round($pin_clearance * $dbu)) }]
 
 # ----------------------------------------------------------------------
 # Macros and their met4 signal pins
@@ -73,7 +75,9 @@ while { 1 } {
     set names {}
     foreach pin [met4_signal_pins $inst $met4] {
       lassign $pin name pin_box
-      if { [$pin_box xMax] <= $centre - $half || [$pin_box xMin] >= $centre + $half } {
+      # A pin beside the track also opens it at the face, since its access
+      # stub leaves the macro on met4 closer than the met4 spacing.
+      if { [$pin_box xMax] <= $centre - $half - $clear || [$pin_box xMin] >= $centre + $half + $clear } {
         continue
       }
       lappend names $name
