@@ -812,8 +812,9 @@ def case_phase():
 # ----------------------------------------------------------------------
 
 def case_regions():
-    case = Case("regions", "masks, all eight classes, table writes and two swaps by apply, "
-                "statistics from reset with a quiet class, MEAN and THRESH read back")
+    case = Case("regions", "masks, all eight classes, table writes and three swaps by apply, "
+                "statistics from reset with a quiet class, class means above 2048 counts, "
+                "MEAN and THRESH read back")
     rng = random.Random(4004)
     pitch = 1536
     delay = delay_of(pitch)
@@ -883,7 +884,46 @@ def case_regions():
         defects = scatter(rng, range(7), low, high, 2, (80, 300))
         defects += scatter(rng, range(7), low, high, 2, (24, 44), taken=defects)
         case.line(start, values, defects=defects)
-    case.final_reads(starts[-1], delay)
+
+    # high-contrast lines after a third apply, with table A active
+    # Class 1 settles above 2,048 counts at unity gain, so the top bit of
+    # the mean reaches the threshold units without saturating them. Class 4
+    # holds lanes 0 and 3 only, at magnitudes of 1,024 to 2,047, so both
+    # halves of its lane-sum tree carry bit 10 in every column. Class 2 on
+    # lane 6 runs into the 4095 limit of the threshold.
+    contrast_lanes = {0: (1900, 350), 3: (1950, 400), 1: (3450, 250), 2: (3400, 300),
+                      4: (3500, 200), 5: (3350, 350), 6: (2100, 500)}
+    contrast_classes = [(40, 0x18), (0, 0x10), (24, 0x30), (30, 0x30),
+                        (16, 0x10), (34, 0x40), (36, 0x48), (12, 0x80)]
+    table_c = band_table(columns,
+                         lambda lane, column: (4 if lane in (0, 3) else 2 if lane == 6
+                                               else 7 if lane == 7 else 1))
+    case.read(ADDR_APPLY, at=starts[15])
+    case.configure(alpha=1, classes=contrast_classes, table_sel=0, tables=[(0, table_c)])
+    ready = case.free()
+    bridge = [starts[-1] + MIN_LINE_PERIOD]
+    while bridge[-1] + delay - 60 < ready:
+        bridge.append(bridge[-1] + MIN_LINE_PERIOD)
+    case.write(ADDR_APPLY, 1, at=bridge[-1] + delay - 60)
+    contrast = [bridge[-1] + MIN_LINE_PERIOD * n for n in range(1, 11)]
+
+    for start in bridge:
+        values = [pattern.samples(rng, quantized=lane == 7)
+                  for lane, pattern in enumerate(patterns)]
+        case.line(start, values)
+
+    # Each contrast lane is low over the middle of the segment and high on
+    # both sides, one delay away, so every compared pixel sees the step on
+    # both neighbours.
+    for start in contrast:
+        values = [pattern.samples(rng, quantized=lane == 7)
+                  for lane, pattern in enumerate(patterns)]
+        for lane, (high_level, low_level) in contrast_lanes.items():
+            level = [low_level if delay <= c < 2 * delay else high_level
+                     for c in range(LINE_LENGTH)]
+            values[lane] = [min(max(round(rng.gauss(value, 40.0)), 0), 4095) for value in level]
+        case.line(start, values)
+    case.final_reads(contrast[-1], delay)
     return case
 
 

@@ -201,6 +201,34 @@ def test_statistics():
     check("threshold after the next line start", model.read(ADDR_THRESH)[0], 25)
 
 
+def test_large_mean():
+    # D = 9. Lanes 0 and 1 are 3500 on columns whose c // 9 is even and
+    # 500 on the others, so both neighbours of every compared pixel lie on
+    # the other level and min(mL, mR) = 3000. Lanes 2 to 7 are masked.
+    model = started_model(144, [(0, 0, 0, 0, 0)] * 8,
+                          [(5, 0x10), (33, 0x18)] + [(40, 0)] * 6,
+                          0x88888810, alpha=0)
+    values = [[3500 if (c // 9) % 2 == 0 else 500 for c in range(256)]] * 2 + [[500] * 256] * 6
+    for _ in range(3):
+        send_line(model, values)
+    idle(model, 40)
+
+    # Q = 256 x 3000 = 768000, which has bit 19 set, and at alpha = 0 the
+    # mean takes it in one pass. T0 = 5 + ((16 x 768000 + 2048) >> 12)
+    # = 3005, and T1 = 33 + 4500 is limited to 4095.
+    check("mean of 3000 counts at alpha = 0", model.read(ADDR_MEAN)[0], 768000)
+    check("threshold at unity gain above 2048 counts", model.line_log[2].thresholds[0], 3005)
+    check("threshold limited to 4095", model.line_log[2].thresholds[1], 4095)
+    first = model.line_log[2].start + 9 + 10
+    flags = [lane_field(model.output(c)[3], lane) >> 12
+             for c in range(first, first + 256) for lane in (0, 1)]
+    check("line 2 flags none at 3000 against 3005 and 4095", sum(flags), 0)
+    first = model.line_log[1].start + 9 + 10
+    flags = [lane_field(model.output(c)[3], lane) >> 12
+             for c in range(first, first + 256) for lane in (0, 1)]
+    check("line 1 flags every compared pixel against 5 and 33", sum(flags), 2 * 234)
+
+
 def test_latency():
     for taps in (2, 3, 4):
         for pitch in (128, 136, 1024, 1936):
@@ -219,6 +247,7 @@ def main():
     test_weights()
     test_interpolation()
     test_statistics()
+    test_large_mean()
     test_latency()
     passed = sum(1 for _, good in results if good)
     failed = len(results) - passed

@@ -165,7 +165,9 @@ module crowberry_acc_tb;
   // AXI master and monitor
   bit           write_pending    = 1'b0;
   int           write_response   = -1;
+  int           read_response    = -1;
   bit           read_pending     = 1'b0;
+  int           ready_delay      = 0;
   int           areset_low_edges = 0;
 
   // D held by the core, as set by the starts of a case
@@ -426,15 +428,19 @@ module crowberry_acc_tb;
     bit address_done;
     bit data_done;
     bit response_done;
+    bit response_seen;
     bit address_now;
     bit data_now;
     int waited;
+    int held;
     address_done  = 1'b0;
     data_done     = 1'b0;
     response_done = 1'b0;
+    response_seen = 1'b0;
     aborted       = 1'b0;
     resp          = 2'b11;
     waited        = 0;
+    held          = 0;
 
     to_request_point(start_at);
     s_axi_awaddr  = addr;
@@ -442,7 +448,7 @@ module crowberry_acc_tb;
     s_axi_wdata   = data;
     s_axi_wstrb   = strb;
     s_axi_wvalid  = 1'b1;
-    s_axi_bready  = 1'b1;
+    s_axi_bready  = (ready_delay == 0);
     write_pending = 1'b1;
 
     while (!response_done) begin
@@ -455,9 +461,14 @@ module crowberry_acc_tb;
       if (s_axi_bvalid) begin
         if (!(address_done && data_done))
           fail($sformatf("write response to 0x%04h before its address and data", addr));
-        resp           = s_axi_bresp;
-        response_done  = 1'b1;
-        write_response = cyc();
+        if (!response_seen) begin
+          resp           = s_axi_bresp;
+          response_seen  = 1'b1;
+          write_response = cyc();
+        end else if (s_axi_bresp !== resp)
+          fail($sformatf("write response to 0x%04h changed from %b to %b while bready was low",
+                         addr, resp, s_axi_bresp));
+        response_done = s_axi_bready;
       end
       address_now = s_axi_awvalid && s_axi_awready;
       data_now    = s_axi_wvalid && s_axi_wready;
@@ -481,6 +492,9 @@ module crowberry_acc_tb;
       if (response_done) begin
         s_axi_bready  = 1'b0;
         write_pending = 1'b0;
+      end else if (response_seen) begin
+        held++;
+        s_axi_bready = (held >= ready_delay);
       end
       if (++waited > 400)
         hang($sformatf("write to 0x%04h", addr));
@@ -493,19 +507,23 @@ module crowberry_acc_tb;
                           output logic [31:0] data, output logic [1:0] resp, output bit aborted);
     bit address_done;
     bit response_done;
+    bit response_seen;
     bit address_now;
     int waited;
+    int held;
     address_done  = 1'b0;
     response_done = 1'b0;
+    response_seen = 1'b0;
     aborted       = 1'b0;
     resp          = 2'b11;
     data          = '0;
     waited        = 0;
+    held          = 0;
 
     to_request_point(start_at);
     s_axi_araddr  = addr;
     s_axi_arvalid = 1'b1;
-    s_axi_rready  = 1'b1;
+    s_axi_rready  = (ready_delay == 0);
     read_pending  = 1'b1;
 
     while (!response_done) begin
@@ -518,9 +536,13 @@ module crowberry_acc_tb;
       if (s_axi_rvalid) begin
         if (!address_done)
           fail($sformatf("read data from 0x%04h before its address", addr));
-        data          = s_axi_rdata;
-        resp          = s_axi_rresp;
-        response_done = 1'b1;
+        if (!response_seen) begin
+          data          = s_axi_rdata;
+          resp          = s_axi_rresp;
+          response_seen = 1'b1;
+          read_response = cyc();
+        end
+        response_done = s_axi_rready;
       end
       address_now = s_axi_arvalid && s_axi_arready;
 
@@ -537,6 +559,9 @@ module crowberry_acc_tb;
       if (response_done) begin
         s_axi_rready = 1'b0;
         read_pending = 1'b0;
+      end else if (response_seen) begin
+        held++;
+        s_axi_rready = (held >= ready_delay);
       end
       if (++waited > 400)
         hang($sformatf("read of 0x%04h", addr));
@@ -745,7 +770,7 @@ module crowberry_acc_tb;
 
   // Each lane is flat at its base value, with a spike at REF_COLUMN and a
   // partner pixel D columns to its right, which only the spike's right
-  // neighbour sees. The partner column itself is never compared for D >= 63.
+  // neighbour sees. The partner column itself is never compared for D >= 64.
   function automatic logic [11:0] ref_base(int lane);
     case (lane)
       0:       return 12'd1000;
@@ -807,8 +832,8 @@ module crowberry_acc_tb;
   task automatic put_reference_line(int start, int d, int threshold, bit accepted);
     logic [95:0]  word;
     logic [103:0] result;
-    if (d < 63 || d > 127)
-      fail($sformatf("reference line needs 63 <= D <= 127, not %0d", d));
+    if (d < 64 || d > 127)
+      fail($sformatf("reference line needs 64 <= D <= 127, not %0d", d));
     for (int c = 0; c < 256; c++) begin
       for (int t = 0; t < 8; t++)
         word[12*t +: 12] = (c == REF_COLUMN) ? ref_spike(t) :
@@ -1361,6 +1386,21 @@ module crowberry_acc_tb;
     read_expect(ADDR_APPLY, 32'h0);
   endtask
 
+  // Responses held with the ready low for three cycles, and the write
+  // response must not change meanwhile. The read before each write leaves
+  // the read decode with the other outcome, so a write response that
+  // follows the decode after the accept cycle is seen.
+  task automatic check_late_ready();
+    ready_delay = 3;
+    read_expect(ADDR_ID, ID_VALUE);
+    write_expect(ADDR_ID, 32'h0, SLVERR);
+    read_expect(13'h0024, 32'h0, SLVERR);
+    write_expect(ADDR_CLAMP, 32'h0000_00ff, OKAY);
+    read_expect(ADDR_ID, ID_VALUE);
+    write_expect(13'h0800, 32'hffff_ffff, SLVERR);
+    ready_delay = 0;
+  endtask
+
   task automatic check_tables();
     logic [31:0] active_word;
 
@@ -1490,19 +1530,38 @@ module crowberry_acc_tb;
 
   // Section 4.2 bounds, judged on the flags of the lines: a response at
   // w <= s + D - 28 is taken at the next line, one at w >= s + D + 36 at
-  // the line after. Lanes flag at threshold 200 and not at 1000.
+  // the line after. Lanes flag at threshold 200 and not at 1000. The first
+  // apply also swaps the tables, whose reference words are both clean.
   task automatic expect_lines(int start, int d, int first, int count, int threshold);
     for (int n = first; n < first + count; n++)
       put_reference_line(start + n * LINE_PERIOD, d, threshold, 1'b1);
+  endtask
+
+  task automatic read_around(logic [12:0] addr, int start_at, logic [31:0] want, logic [31:0] mask,
+                             int deadline);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          aborted;
+    axi_read(addr, start_at, data, resp, aborted);
+    if (deadline >= 0 && read_response >= deadline)
+      fail($sformatf("read of 0x%04h ended at %0d, not before the apply point %0d", addr, read_response, deadline));
+    else if (resp != OKAY || (data & mask) != (want & mask))
+      fail($sformatf("read of 0x%04h %s the apply point: 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     addr, (deadline >= 0) ? "before" : "after", data, want, mask));
   endtask
 
   task automatic check_apply_bounds();
     int          d;
     int          start;
     int          w;
-    int          cleared;
-    logic [31:0] data;
+    int          point;
+    bit          active_b;
+    logic [31:0] status;
     start_reference(1024, REF_THRESHOLD, d);
+    read_value(ADDR_STATUS, status);
+    active_b = status[4];
+    write_expect((active_b ? ADDR_TABLE_A : ADDR_TABLE_B) + 13'(4 * REF_COLUMN), 32'h0, OKAY);
+    write_expect(ADDR_TABLE_SEL, 32'(!active_b), OKAY);
     start = cyc() + 120;
     expect_lines(start, d, 0, 6, REF_THRESHOLD);
 
@@ -1515,14 +1574,11 @@ module crowberry_acc_tb;
       fail($sformatf("apply response at %0d, later than the early bound %0d", w, start + d - 28));
     expect_lines(start, d, 1, 3, 1000);
 
-    cleared = -1;
-    while (cleared < 0 && cyc() < start + 2 * LINE_PERIOD) begin
-      read_value(ADDR_APPLY, data);
-      if (data[0] == 1'b0)
-        cleared = cyc();
-    end
-    $display("apply: PENDING read 0 from cycle %0d of the line that took it (D %0d)",
-             cleared - start - LINE_PERIOD, d);
+    point = start + LINE_PERIOD + d + 4;
+    read_around(ADDR_APPLY, point - 30, 32'h1, 32'h1, point);
+    read_around(ADDR_STATUS, point - 18, 32'(active_b) << 4, 32'h10, point);
+    read_around(ADDR_APPLY, point + 12, 32'h0, 32'h1, -1);
+    read_around(ADDR_STATUS, point + 12, 32'(!active_b) << 4, 32'h10, -1);
 
     // late response, taken two lines on
     write_expect(ADDR_CLASS, REF_THRESHOLD, OKAY);
@@ -1532,8 +1588,11 @@ module crowberry_acc_tb;
     if (w < start + 2 * LINE_PERIOD + d + 36)
       fail($sformatf("apply response at %0d, earlier than the late bound", w));
     expect_lines(start, d, 4, 2, REF_THRESHOLD);
+    point = start + 4 * LINE_PERIOD + d + 4;
+    read_around(ADDR_APPLY, point - 30, 32'h1, 32'h1, point);
+    read_around(ADDR_APPLY, point + 12, 32'h0, 32'h1, -1);
     wait_cycle(start + 6 * LINE_PERIOD + d + L0);
-    read_expect(ADDR_APPLY, 32'h0);
+    read_expect(ADDR_STATUS, 32'(!active_b) << 4, OKAY, 32'h10);
   endtask
 
   task automatic test_registers();
@@ -1541,6 +1600,7 @@ module crowberry_acc_tb;
     check_shadowed_read_write();
     check_value_rules();
     check_refused_writes();
+    check_late_ready();
     check_tables();
     check_write_read_together();
     check_running_rules();
