@@ -38,15 +38,19 @@ SLOW_LIBS      := $(LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.l
 RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := constraints/crowberry_acc_func.sdc constraints/crowberry_acc_shift.sdc
 FLOW_SETUP := flow/config.mk flow/physical.mk $(sort $(wildcard flow/platform/*.py))
-PHYSICAL   := $(sort $(wildcard flow/pdn.tcl flow/floorplan/*.tcl flow/rules/*.tcl))
+PHYSICAL   := $(sort $(wildcard flow/pdn.tcl flow/floorplan/*.tcl)) \
+              flow/rules/padding.tcl flow/rules/routing_layers.tcl
+ROUTING    := flow/rules/global_route.tcl flow/rules/post_global_route.tcl \
+              flow/rules/antennas.tcl flow/rules/clock_trunk_guides.tcl flow/rules/clock_guides.tcl
 
 SYNTH_INPUTS     := $(RTL) $(SDC) $(FLOW_SETUP)
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scan_replace.tcl $(PHYSICAL)
 GPLACE_INPUTS    := $(STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS     := $(STAMPS)/gplace
-CTS_INPUTS       := $(STAMPS)/place flow/post_cts.tcl
-ROUTE_INPUTS     := $(STAMPS)/cts
-FINAL_INPUTS     := $(STAMPS)/route
+CTS_INPUTS       := $(STAMPS)/place flow/post_cts.tcl flow/clock_balance.tcl
+ROUTE_INPUTS     := $(STAMPS)/cts $(ROUTING)
+ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/rules/padding.tcl
+FINAL_INPUTS     := $(STAMPS)/eco
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND) runs COMMAND unless the sha256
 # of the inputs and settings equals the stamp of the last good run and the
@@ -87,7 +91,7 @@ model-test:
 # Flow stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place cts route final
+.PHONY: synth floorplan gplace place cts route eco final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -109,14 +113,41 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(ORFS) do-route)
 
-final: route
+# The ECO reads the router's own database (5_3_fillcell.odb) and its result
+# takes the place of 5_route.odb, which the finishing steps read.
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+	  && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc)
+
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+.PHONY: views
+
+VIEWS := build/views
+
+# Each corner's Liberty is written in a session of its own, since with both
+# corners loaded the fast view takes the slow clock-to-output.
+views: final
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract; \
+	  cp $(RESULTS)/crowberry_acc_$$corner.lib $(VIEWS)/crowberry_acc_$$corner.lib; \
+	done
+	cp $(RESULTS)/crowberry_acc.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v \
+	  $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(SDC) constraints/crowberry_acc_limits.sdc $(VIEWS)/
+	cd $(VIEWS) && sha256sum * > SHA256SUMS
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
-.PHONY: check-placed signoff ci
+.PHONY: check-placed check-final selftest signoff ci
 
 # Constraints, macros, supplies and scan chains of the placed database
 check-placed: gplace
@@ -130,8 +161,54 @@ check-placed: gplace
 	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
 	  $(OPENROAD) -no_splash -threads 4 -exit scripts/check_scan_chains.tcl
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# Own checks of the final layout and netlist
+FAST_LIBS := $(LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+             $(LIB_DIR)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+CHECKS    := build/checks
+
+check-final:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_TRACKS=$(REPORTS)/reserved_tracks.rpt CHECK_LIBS="$(SLOW_LIBS)" \
+	  CHECK_CLOCK_PORTS="clk aclk" CHECK_REPORT=$(CHECKS)/compliance.rpt \
+	  $(OPENROAD) -no_splash -threads 4 -exit scripts/compliance.tcl || status=1; \
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_REPORT=$(CHECKS)/utilization.rpt \
+	  $(OPENROAD) -no_splash -threads 4 -exit scripts/utilization.tcl || status=1; \
+	for corner in slow fast; do for sdc in $(SDC); do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
+	    CHECK_LIBS="$$libs" CHECK_REPORT=$(CHECKS)/clock_$${corner}_$$(basename $$sdc .sdc).rpt \
+	    $(OPENROAD) -no_splash -threads 4 -exit scripts/clock_report.tcl || status=1; \
+	done; done; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
+	  --out $(CHECKS)/scan_shift || status=1; \
+	$(PYTHON) scripts/reset_xcheck.py || status=1; \
+	exit $$status
+
+# Each own check on its failing inputs, which must fail
+selftest:
+	tests/cases/run_layout_cases.sh build/layout_cases
+	$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_small/crowberry_acc.v \
+	  --chains tests/cases/scan_small/scan_chains.txt --out build/selftest/scan_small
+	! $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_cut/crowberry_acc.v \
+	  --chains tests/cases/scan_small/scan_chains.txt --out build/selftest/scan_cut
+	! $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_small/crowberry_acc.v \
+	  --chains tests/cases/scan_length/scan_chains.txt --out build/selftest/scan_length
+	! $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_small/crowberry_acc.v \
+	  --chains tests/cases/scan_listing/scan_chains.txt --out build/selftest/scan_listing
+	$(PYTHON) scripts/reset_xcheck.py
+	for bad in xcheck_bvalid/acc_axi_slave.sv xcheck_running/acc_core_ctrl.sv xcheck_passed/acc_sequencer.sv; do \
+	  ! $(PYTHON) scripts/reset_xcheck.py --replace tests/cases/$$bad || exit 1; \
+	done
+
+# Sign-off, then the own checks; either failing fails the target
+SIGNOFF_ARGS ?=
+
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status
 
 # CI places without timing to stay near 20 minutes, since none of its
 # checks reads slack.
@@ -139,6 +216,7 @@ CI_FLOW := FLOW_VARIANT=ci ORFS_ARGS=GPL_TIMING_DRIVEN=0
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) --no-print-directory selftest
 	$(MAKE) --no-print-directory check-placed $(CI_FLOW)
 	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_HOME)/results/sky130hd/crowberry_acc/ci/3_3_place_gp.odb
 	if [ -e scripts/check_floorplan.py ]; then \

@@ -642,35 +642,33 @@ both read faces look into channel A and both write faces look outward.
 
 The macros are found by their master and by instance-name patterns that
 accept both ``.`` and ``/`` as hierarchy separator. Their placement is
-given in Table 7.2 for the netlist of run ``trial`` (core 2,576.92 x
-1,716.32 um, with its origin at 10.12, 10.88 um). The x positions do not depend on the
-core size. The y position of the north row follows the core height.
+given in Table 7.2 for the frozen netlist (run ``base``, core 2,576.92 x
+1,716.32 um, with its origin at 10.12, 10.88 um). The x positions do not
+depend on the core size. The y position of the north row follows the core
+height.
 
 .. table:: Table 7.2 Macro placement
 
    ==========================================  ====  =====  ========  ========  =====  ========
-   instance                                    ori.  row    x (um)    y (um)    dx     pins on
+   instance                                    ori.  row    x (um)    y (um)    dx     pins at
                                                                                 (um)   reserved
    ==========================================  ====  =====  ========  ========  =====  ========
-   ``u_ring/u_stage1_bank0/u_sram``            R0    south  241.04    120.80    0.92   12
-   ``u_ring/u_stage1_bank1/u_sram``            R0    south  793.04    120.80    2.76   12
-   ``u_ring/u_stage1_bank2/u_sram``            R0    south  1,341.36  120.80    1.38   12
-   ``u_control/u_stats/u_table_b/u_sram``      R0    south  1,889.68  120.80    0.00   12
-   ``u_ring/u_stage2_bank0/u_sram``            MX    north  241.04    1,162.70  0.92   12
-   ``u_ring/u_stage2_bank1/u_sram``            MX    north  793.04    1,162.70  2.76   12
-   ``u_ring/u_stage2_bank2/u_sram``            MX    north  1,341.36  1,162.70  1.38   12
-   ``u_control/u_stats/u_table_a/u_sram``      MX    north  1,889.68  1,162.70  0.00   12
+   ``u_ring/u_stage1_bank0/u_sram``            R0    south  240.58    120.80    0.46   33
+   ``u_ring/u_stage1_bank1/u_sram``            R0    south  792.58    120.80    2.30   33
+   ``u_ring/u_stage1_bank2/u_sram``            R0    south  1,340.90  120.80    0.92   33
+   ``u_control/u_stats/u_table_b/u_sram``      R0    south  1,892.90  120.80    3.22   33
+   ``u_ring/u_stage2_bank0/u_sram``            MX    north  240.58    1,162.70  0.46   33
+   ``u_ring/u_stage2_bank1/u_sram``            MX    north  792.58    1,162.70  2.30   33
+   ``u_ring/u_stage2_bank2/u_sram``            MX    north  1,340.90  1,162.70  0.92   33
+   ``u_control/u_stats/u_table_a/u_sram``      MX    north  1,892.90  1,162.70  3.22   33
    ==========================================  ====  =====  ========  ========  =====  ========
 
 Each macro first takes the slot that the west margin and the gaps give, on
 the site grid. Within the next 3.68 um it is then moved, in steps of one
 site (0.46 um), to the offset dx that puts the fewest of its 108 met4 signal
-pins on a reserved track (Section 7.5.1). All eight land at x = 1.84 um
-modulo 3.68 um from the die origin, where 12 pins are on reserved tracks.
-The other seven offsets give 17 to 27. The 12 pins are ``dout1[2]``,
-``dout1[6]``, ``dout1[19]``, ``dout1[22]`` and ``dout1[25]`` on the read
-face, and ``din0[18]``, ``din0[23]``, ``dout0[12]``, ``dout0[22]``,
-``dout0[24]``, ``dout0[25]`` and ``addr1[6]`` on the write face.
+pins on a reserved track or within 0.40 um of one (Section 7.5.1). All eight
+land at x = 1.38 um modulo 3.68 um from the die origin, where 33 pins are on
+or beside a reserved track. The other seven offsets give 38 to 55.
 
 7.3 Pins
 --------
@@ -771,28 +769,42 @@ the block. The met4 tracks are at x = 0.46 + 0.92n um from the die origin,
 and the tracks with n divisible by 4 (a pitch of 3.68 um) are reserved. A
 met4 routing obstruction 0.30 um wide covers each reserved track over the
 full height of the die, except over a macro outline, where the macro's own
-met4 lies. Where a met4 pin of the macro overlaps the obstruction, the gap is
-extended by 1.0 um beyond that face, because such a pin can only be reached
-with met4 on the track.
+met4 lies. Where a met4 pin of the macro lies on the reserved track or
+within 0.40 um of it, the gap is extended by 3.0 um beyond that face. Such a
+pin is reached by a met4 stub that leaves the macro before it drops to met3,
+and in run ``trial2`` these stubs ended up to 2.25 um beyond the face and
+closer than the met4 spacing to the obstruction (245 markers of the detailed
+router, all at macro faces).
 
-For the current outline there are 737 reserved tracks, covered by 1,777
-obstructions. The macros interrupt 413,496 um of reserved track, of which
-96 um are face extensions. The list of interruptions (x, y span, macro and
-the pins on the track) is written with every floorplan to
-``reserved_tracks.rpt`` in the flow's report folder for the integration
+For the fixed outline there are 706 reserved tracks, covered by 1,746
+obstructions. The macros interrupt 1,040 track spans with 414,168 um of
+reserved track, of which 768 um are face extensions at 216 spans (run
+``base``). The list of interruptions (x, y span, macro and the pins at the
+track) is written with every floorplan to ``reserved_tracks.rpt`` in the
+flow's report folder for the integration
 notes. The met4 straps of Section 7.4 lie between reserved tracks, and no
 block pin is on met4.
 
 7.5.2 Clock layers
 ~~~~~~~~~~~~~~~~~~
 
-Every clock net, from the root down to the leaf nets at the register and
-macro clock pins, is routed on met3 and met4, apart from pin access. This is
-stricter than the rule, which covers the trunk down to the last buffer above
-the leaf registers and counts a net into a clock gate as trunk. The range is
-set with ``set_routing_layers -clock met3-met4``, is held in the database and
-steers global routing, whose guides the detailed router follows. After
-global routing the flow stops if any guide of a clock net lies above met4.
+Every clock trunk net, from the root down to the last buffer above the leaf
+registers, is routed on met3 and met4, apart from pin access. A trunk net
+is a clock net with at least one load other than a register or macro clock
+pin, so a net into a clock gate is trunk. Leaf nets, whose loads are only
+register or macro clock pins, may use met1 and met2.
+
+The range is set with ``set_routing_layers -clock met3-met4``. The global
+router applies that range only to clock nets that drive no register clock
+pin, and it treats a clock gate's CLK pin as one, so most trunk nets were
+routed on all layers (run ``trial2r``: 3,328 met1 and met2 shapes beyond pin
+access on 477 of 535 trunk nets). After global routing the flow therefore
+rewrites the guides of every trunk net. Each met1 or met2 gcell of its
+route that holds no pin of the net moves to met3 and met4, and each gcell
+that holds a pin gets guides from its pin layer up to met4, so the detailed
+router, which keeps to the guides, climbs to met3 at the pin. The flow then
+stops if a trunk net still has a met1 or met2 guide without a pin, or if
+any clock guide lies above met4.
 
 Signal nets are routed on met1 to met4, and met5 carries only the power
 grid. While met5 was open to signals, global routing put single segments of
@@ -816,7 +828,7 @@ master, so it pads every cell by one site.
 7.6 Rows and taps
 -----------------
 
-Rows stop 4.0 um short of a macro side and one row (2.72 um) short of a
+Rows stop 4.0 um short of a macro side and three rows (8.16 um) short of a
 macro face. Well taps are placed every 14 um in a checkerboard, so every
 cell lies within 15 um of a tap along both of its wells, also in the single
 row that borders a macro face. With the margins of Table 7.1 no row beside a
@@ -857,12 +869,22 @@ measured value and fails on any miss and on any input that it cannot read.
 ---------------
 
 The ``clk`` tree drives the registers, the clock gates and all sixteen macro
-clock pins, balanced together, with a target skew of 250 ps at the slow
-corner. The ``aclk`` tree is balanced against ``clk`` at the AXI boundary,
-because the two clocks are synchronous and paths between them are timed.
-Every clock net from the root down to the last buffer above the leaf
-registers is routed on met3 and met4. A net into a clock gate is part of that
-trunk.
+clock pins, with a target skew of 250 ps at the slow corner. The ``aclk``
+tree is balanced against ``clk``, because the two clocks are synchronous and
+paths between them are timed. Every trunk net is routed on met3 and met4
+(Section 7.5.2).
+
+The tree builder takes each of the six ``clk`` clock gates as one sink of
+the root tree and builds the branch below it on its own. In run ``base`` the
+gated registers arrived 0.6 to 1.1 ns before the free ones at the slow
+corner, and the ``aclk`` registers about 2.3 ns before the ``clk``
+registers. After the tree is built, ``flow/clock_balance.tcl`` puts clock
+buffers (``clkbuf_4``) after each gate until the mean arrival of its
+registers is within 0.12 ns of that of the free registers, and then at the
+``aclk`` root until the mean of ``aclk`` is within 0.12 ns of that of
+``clk``. Buffers can only add delay, so the latest branch sets the target.
+The port budgets are read again from the new mean arrival before timing
+repair.
 
 8.2 Budgets
 -----------

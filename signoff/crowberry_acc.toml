@@ -6,6 +6,9 @@
 include = "signoff/crowberry_acc.limits.toml"
 design  = "design.json"
 
+# aclk is the core clock divided by two in the chip, at a fixed phase
+related_clocks = [["clk", "aclk"]]
+
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------
@@ -34,11 +37,11 @@ reason = "scan chains are stitched after placement, and scan_en is held low in f
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/crowberry_acc_func.sdc"]
+sdc  = ["constraints/crowberry_acc_func.sdc", "constraints/crowberry_acc_limits.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/crowberry_acc_shift.sdc"]
+sdc  = ["constraints/crowberry_acc_shift.sdc", "constraints/crowberry_acc_limits.sdc"]
 
 # ----------------------------------------------------------------------
 # Ports beyond the specification's budgets
@@ -123,3 +126,17 @@ scheme = "other"
 from   = ["rst_n", "aresetn"]
 modes  = ["shift"]
 reason = "reset ports drive the registers directly in shift mode and are timed as inputs"
+
+# ----------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the two low address bits are ignored"
