@@ -17,9 +17,9 @@ flag output faces the defect-record block on the east, and its AXI4-Lite
 slave and ``aclk`` enter from the north. ``clk``, ``rst_n`` and the scan
 ports enter from the south.
 
-The outline is not fixed until RTL freeze. The figures below come from the
-placed trial run at ``TAPS`` = 2 (run ``trial`` in the run table), with a
-die of 2,597.2 x 1,738.2 um.
+The outline was fixed at RTL freeze. The die measures 2,597.21 x
+1,738.225 um (4.515 mm2), with the core at 10.12, 10.88 to 2,587.04,
+1,727.2 um. The figures below come from run ``base`` of that outline.
 
 2. Pin order
 ============
@@ -42,9 +42,9 @@ order.
    east   ``flag_data[103:0]``  104           y = 521.2          y = 1,147.5
    east   ``flag_valid``        1             y = 1,153.6
    east   ``flag_line_start``   1             y = 1,159.7
-   north  ``aclk``,             2             x = 1,594.1        x = 1,602.9
+   north  ``aclk``,             2             x = 1,597.3        x = 1,606.1
           ``aresetn``
-   north  ``s_axi_*``           108           x = 1,612.1        x = 2,562.4
+   north  ``s_axi_*``           108           x = 1,614.8        x = 2,562.4
    south  ``scan_in[8:0]``      9             x = 888.5          x = 1,200.8
    south  ``scan_en``,          4             x = 1,239.9        x = 1,357.2
           ``scan_mode``,
@@ -94,12 +94,14 @@ counted from the mean clock arrival at the port registers.
 Every fourth met4 track, at x = 0.46 + 3.68k um from the die origin, is
 reserved for the chip's north-south routes. The block carries no wire, via
 or pin on those tracks, except where a macro interrupts them. Each macro
-interrupts the reserved tracks that cross it, over its own outline and up to
-1 um beyond a pin face where one of its pins lies on the track. The macros
-interrupt 413,496 um of reserved track in all. The flow writes every
-interrupted span (x, y from, y to, macro) to ``reserved_tracks.rpt`` in its
-report folder at each floorplan, and ``runs/reserved_tracks_trial.rpt``
-holds the copy from the trial run.
+interrupts the reserved tracks that cross it over its own outline. Where one
+of its met4 pins lies on the track or within 0.40 um of it, the span goes on
+3.0 um beyond that face, so the chip's wire must stop there too. The macros
+interrupt 1,040 track spans with 414,168 um of reserved track in all, 216 of
+them extended at a face. The flow writes every interrupted span (x, y from,
+y to, macro and the pins at the track) to ``reserved_tracks.rpt`` in its
+report folder at each floorplan, and ``runs/reserved_tracks_base.rpt`` holds
+the copy of run ``base``.
 
 6. Power
 ========

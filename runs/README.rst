@@ -267,7 +267,122 @@ one of the 1,717 clock nets guided on met3 and met4. The repair inserted
 for the detailed router. That margin inserts far more diodes than the 32 of
 the flow's default, and should be revisited.
 
-6. Run table
+6. Detailed routing at the macro faces
+======================================
+
+The detailed router on ``trial2`` fell to 224 markers by its 16th pass and
+stayed between 224 and 312 for 16 more, when the run was stopped. Every
+marker of the last report was on met4, within 2.3 um of a macro face::
+
+    Viol/Layer        met4
+    Metal Spacing      225
+    Short               20
+
+    violation type: Metal Spacing
+        srcs: obstruction:  net:net3446
+        bbox = (1542.5300, 1560.2000) - (1542.6800, 1562.4500) on Layer met4
+
+The obstruction is the keep-out of a reserved track. A macro pin 0.15 um
+beside the track, or on it, is reached by a met4 stub that leaves the macro
+before it drops to met3, and the stubs reached up to 2.25 um past the face,
+while the keep-out stopped at the face or 1.0 um beyond it. The counts by
+face are given in Table 6.1.
+
+.. table:: Table 6.1 Markers of trial2 by macro face (y)
+
+   ==================  ===================  ====================
+   face (um)           against a keep-out   between two nets
+   ==================  ===================  ====================
+   120.8 (south row)   33                   29
+   518.3 (south row)   32                   52
+   1,162.7 (north)     32                   0
+   1,560.2 (north)     65                   2
+   ==================  ===================  ====================
+
+The markers between two nets were at pins beside a track too, or in the
+dense ``addr1`` group, whose met4 pins stand 0.68 um apart. The keep-out now
+opens 3.0 um past a face wherever a met4 pin lies on the track or within
+0.40 um of it, and the macro offsets are chosen for the fewest such pins
+(33 of 108 at the best offset). Run ``trial2r`` took the global route of
+``trial2``, redid the keep-outs by the new rule and routed again with 7
+threads. It reached 0 markers in the 14th pass (47 minutes) and stayed at 0
+through two rounds of antenna repair, and finished to GDS. The new rule adds
+768 um to the 413,496 um of interrupted track.
+
+6.1 Sign-off of trial2r
+-----------------------
+
+The full sign-off read ``trial2r`` as a trial. Its misses, and what was done
+about each, are listed in Table 6.2.
+
+.. table:: Table 6.2 Sign-off misses of trial2r
+
+   ==============  ===========================================  ==========================================
+   check           miss                                         action
+   ==============  ===========================================  ==========================================
+   structure       ``s_axi_bresp[0]``, ``s_axi_rresp[0]``       listed as allowed: the slave answers only
+                   constant, ``s_axi_awaddr[1:0]`` and          OKAY and SLVERR, and ignores the two low
+                   ``s_axi_araddr[1:0]`` unread                 address bits
+   crossings       2,393 clk to aclk crossings unlisted          clk and aclk declared related clocks
+   electrical      slew over 1.5 ns on 2,238 pins at ss, on     ECO stage after routing repairs slew and
+                   nets of ``buf_2`` repair buffers and the     capacitance on the extracted layout, and
+                   ``rst_n`` and ``scan_mode`` port nets,       buffers ``scan_mode``, which the flow's
+                   each loaded with tens of antenna diodes      repair skipped under case analysis
+   electrical      capacitance over the limit on 107 pins at    ECO stage
+                   ss, SRAM ``dout1`` pins up to 78.7 fF
+                   against 27.56 fF
+   electrical      SRAM address and mask slew against the       design slew limit stated in
+                   Liberty's 0.04 ns                            ``constraints/crowberry_acc_limits.sdc``
+   slack           setup -0.112 ns at ss (2 endpoints), hold    ECO stage
+                   -0.043 ns at ff (1 endpoint)
+   clocks          port registers up to 0.609 ns from the       gated branches and aclk balanced after the
+                   mean arrival (limit 0.5 ns), clock-pin       tree (Section 7)
+                   slew 343 ps at tt on 7 pins
+   ==============  ===========================================  ==========================================
+
+The compliance report on ``trial2r`` counted 0 shapes on reserved tracks,
+3,328 clock trunk shapes on met1 and met2 beyond pin access and 29 padded
+cells missing their padding, every one beside an antenna diode that the
+repair after detailed routing had placed. The trunk shapes come from the
+global router, which keeps a clock net on its clock layers only when it
+drives no register clock pin and counts a clock gate's pin as one. The flow
+now rewrites the trunk guides after global routing (specification,
+Section 7.5.2), and the ECO stage legalizes the diodes with the padding.
+
+7. Clock balance
+================
+
+The clock report of ``trial2r`` gave a ``clk`` skew of 1.896 ns at ss after
+extraction, against the target of 250 ps. Grouped by branch on the tree of
+run ``base`` (placement parasitics, ss), the free registers arrived at 6.19
+ns on average and the six gated branches at 5.12 to 5.55 ns, while the
+``aclk`` registers arrived at 3.89 ns. Run ``ctsB`` repeated the tree of
+``base`` with ``flow/clock_balance.tcl``, which put 23 buffers after the
+gates and 10 at the ``aclk`` root. Its figures are given in Table 7.1.
+
+.. table:: Table 7.1 Mean clock arrival by branch at ss, placement parasitics
+
+   ================================  =====  ==================  ==================
+   branch                            sinks  base (ns)           ctsB (ns)
+   ================================  =====  ==================  ==================
+   clk, free registers               2,989  5.70 to 6.32        5.70 to 6.32
+   clk, lane gate                    2,848  4.88 to 5.47        5.73 to 6.32
+   clk, settings copy gate           1,004  4.93 to 5.26        6.02 to 6.35
+   clk, four statistics gates          976  5.25 to 5.57        6.10 to 6.27
+   aclk, free registers                205  3.82 to 4.15        6.09 to 6.41
+   aclk, register byte gates         1,007  3.44 to 4.12        5.70 to 6.38
+   all registers                     9,229  3.44 to 6.32        5.70 to 6.41
+   worst setup slack (func)              \-  \-                  +2.156
+   hold buffers after the tree           \-  3,027               1,676
+   ================================  =====  ==================  ==================
+
+The spread over all registers fell from 2.88 ns to 0.71 ns, and the hold
+repair after the tree needed 45% fewer buffers, since the paths between
+the domains no longer cross 2.3 ns of skew. The spread inside each branch,
+up to 0.6 ns, is the tree builder's own and is left as it is, so the
+target of 250 ps is still missed.
+
+8. Run table
 ============
 
 Table 6.1 lists every run that decided something. Hold is the worst hold
@@ -289,7 +404,7 @@ tree. The WNS of ``base`` is at global placement with ideal clocks, that of
 on global-route parasitics, all at the slow corner. Hold is the margin that
 the flow's repair reached.
 
-7. Not yet run
+9. Not yet run
 ==============
 
 The clock tree, routing and finishing stages have not been run on the
