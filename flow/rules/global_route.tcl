@@ -14,7 +14,13 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 # A few gcells beside the macro faces may stay over capacity by a track or
-# two (46 of 1.7 million tracks in run base with the clock balance), and the
-# detailed router, which sees every track there, clears them. The flow reads
-# these arguments after this hook.
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# two (46 of 1.7 million tracks in 5 gcells of run base with the clock
+# balance), and the detailed router, which sees every track there, clears
+# them. Every global_route call of the stage clears the flag that allows
+# this, the incremental ones after repair too, so each call gets it.
+if { [info commands global_route_stock] eq "" } {
+  rename global_route global_route_stock
+  proc global_route { args } {
+    global_route_stock {*}$args -allow_congestion
+  }
+}
