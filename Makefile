@@ -52,12 +52,12 @@ ROUTE_INPUTS     := $(STAMPS)/cts $(ROUTING)
 ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/rules/padding.tcl
 FINAL_INPUTS     := $(STAMPS)/eco
 
-# $(call stage,NAME,INPUTS,OUTPUT,COMMAND) runs COMMAND unless the sha256
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS]) runs COMMAND unless the sha256
 # of the inputs and settings equals the stamp of the last good run and the
 # output is still there. Dates are not looked at.
 define stage
 	@mkdir -p $(STAMPS)
-	@digest=$$( (echo "TAPS=$(TAPS) $(ORFS_ARGS)"; sha256sum $(2)) | sha256sum | cut -c1-64); \
+	@digest=$$( (echo "TAPS=$(TAPS) $(ORFS_ARGS)$(if $(5), $(5))"; sha256sum $(2)) | sha256sum | cut -c1-64); \
 	if [ -e "$(3)" ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$digest" ]; then \
 	  echo "$(1): inputs unchanged, kept"; \
 	else \
@@ -110,8 +110,13 @@ place: gplace
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(ORFS) do-cts)
 
+# Antenna repair after detailed routing belongs to the ECO stage, which
+# keeps the padding. The flow's own repair there stopped with GRT-0183
+# (heap underflow in the maze router) on a net into a macro pin.
+ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR_POST_DRT=1
+
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(ORFS) do-route)
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(ORFS) $(ROUTE_SETTINGS) do-route,$(ROUTE_SETTINGS))
 
 # The ECO reads the router's own database (5_3_fillcell.odb) and its result
 # takes the place of 5_route.odb, which the finishing steps read.
