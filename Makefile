@@ -121,7 +121,8 @@ route: cts
 # The ECO reads the router's own database (5_3_fillcell.odb) and its result
 # takes the place of 5_route.odb, which the finishing steps read.
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ORFS) ECO_INPUT=5_3_fillcell ECO_SDC=5_1_grt \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
 	  && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc)
 
 final: eco
