@@ -34,7 +34,8 @@ FACE_PHASE      = 0.8
 TRACK_ORIGIN    = 0.46
 RESERVED_PITCH  = 3.68
 RESERVED_WIDTH  = 0.30
-FACE_REACH      = 1.0
+FACE_REACH      = 3.0
+PIN_CLEARANCE   = 0.40             # a pin this close to a track opens it too
 STRAP_WIDTH_MAX = 2.7
 
 SCAN_CHAINS     = 9                # 0 to 7 on clk, 8 on aclk
@@ -356,8 +357,8 @@ def reserved_centres(lo, hi):
         centre += RESERVED_PITCH
 
 
-def on_reserved(x_lo, x_hi):
-    half = RESERVED_WIDTH / 2.0
+def on_reserved(x_lo, x_hi, clearance=0.0):
+    half = RESERVED_WIDTH / 2.0 + clearance
     k = math.floor((x_lo - TRACK_ORIGIN - half) / RESERVED_PITCH)
     for index in (k, k + 1, k + 2):
         centre = TRACK_ORIGIN + index * RESERVED_PITCH
@@ -411,8 +412,9 @@ def check_macros(design, report):
                     f"top {y2:.3f} um, {phase:+.3f} off the grid", f"{FACE_PHASE} + k {FACE_GRID} um")
 
         pins = met4_signal_pins(design, name)
-        placed = sum(on_reserved(box[0], box[2]) for pin, box in pins)
-        fewest = min(sum(on_reserved(box[0] + step * design.site, box[2] + step * design.site)
+        placed = sum(on_reserved(box[0], box[2], PIN_CLEARANCE) for pin, box in pins)
+        fewest = min(sum(on_reserved(box[0] + step * design.site, box[2] + step * design.site,
+                                     PIN_CLEARANCE)
                          for pin, box in pins)
                      for step in range(int(round(RESERVED_PITCH / design.site))))
         report.item(f"macro {slot} reserved-track pins", placed == fewest,
@@ -491,7 +493,8 @@ def check_reserved_tracks(design, report):
                 continue
             lo, hi = box[1], box[3]
             for pin, pin_box in met4_signal_pins(design, name):
-                if overlaps(pin_box[0], pin_box[2], centre - half, centre + half):
+                if overlaps(pin_box[0], pin_box[2], centre - half - PIN_CLEARANCE,
+                            centre + half + PIN_CLEARANCE):
                     if abs(pin_box[1] - box[1]) < 1e-6:
                         lo = box[1] - FACE_REACH
                     if abs(pin_box[3] - box[3]) < 1e-6:
