@@ -122,9 +122,9 @@ the current design.
    * - R1
      - Bench run ``pitch`` passes at commit ``e42fc39``, and the workload prints a latency of D + 10.
    * - R2
-     - Not run. No routed database exists yet.
+     - Compliance report of run ``final`` (commit ``f3cecf1``) run, with its failing case on a trunk net moved to met2: 3,090 trunk shapes below met3 beyond 2 um of a pin remain, so the finding stays open.
    * - R3
-     - Macro offsets chosen, 12 pins of each macro on reserved tracks, 413,496 um of track interrupted (run ``trial``). The compliance report and detailed route are not run.
+     - Run ``final``: 0 block shapes on reserved tracks, detailed route with 0 violations, 414,168 um interrupted over 1,040 spans (listed in the integration notes). Face extensions are now 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``.
    * - R4
      - Bench run ``regions`` passes at commit ``e42fc39``.
    * - R5
@@ -136,11 +136,11 @@ the current design.
    * - R8
      - Bench run ``phase`` passes at commit ``e42fc39``.
    * - R9
-     - No RSZ-0090 in any log of run ``trial``. The electrical check at every corner is not run.
+     - No RSZ-0090 in run ``final``. Its electrical check passes at tt and ff and fails at ss on 19 slew and 2 capacitance pins elsewhere in the block. The SRAM address and mask pins are held by sign-off to the design limit of 1.5 ns, not to 0.1 ns, because the SDC cannot limit a pin.
    * - R10
-     - Placement of run ``trial`` meets setup at ss with 2.45 ns to spare on every path, macro pins included, before the tree. Routed timing is not run.
+     - Run ``final`` meets setup at ss (+0.111 ns worst) and hold at every corner after extraction, macro pin paths included.
    * - C1
-     - Bench run ``resets`` passes at commit ``e42fc39``. The crossings check is not run.
+     - Bench run ``resets`` passes, and the crossings check of run ``final`` passes in both modes.
    * - C2
      - Bench run ``core_reset`` passes at commit ``e42fc39``.
    * - C3
@@ -148,6 +148,6 @@ the current design.
    * - C4
      - Bench runs ``apply_race`` and ``regions`` pass at commit ``e42fc39``.
    * - C5
-     - The constraints carry the 0.15 ns budget in both modes. Sign-off timing is not run.
+     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``final`` passes in both modes at every corner.
    * - C6
      - Bench run ``phase`` passes at commit ``e42fc39``.

@@ -19,7 +19,7 @@ ports enter from the south.
 
 The outline was fixed at RTL freeze. The die measures 2,597.21 x
 1,738.225 um (4.515 mm2), with the core at 10.12, 10.88 to 2,587.04,
-1,727.2 um. The figures below come from run ``base`` of that outline.
+1,727.2 um. The figures below come from run ``final`` of that outline.
 
 2. Pin order
 ============
@@ -100,8 +100,8 @@ of its met4 pins lies on the track or within 0.40 um of it, the span goes on
 interrupt 1,040 track spans with 414,168 um of reserved track in all, 216 of
 them extended at a face. The flow writes every interrupted span (x, y from,
 y to, macro and the pins at the track) to ``reserved_tracks.rpt`` in its
-report folder at each floorplan, and ``runs/reserved_tracks_base.rpt`` holds
-the copy of run ``base``.
+report folder at each floorplan, and ``runs/reserved_tracks_final.rpt`` holds
+the copy of run ``final``.
 
 6. Power
 ========

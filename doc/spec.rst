@@ -587,8 +587,13 @@ the standard-cell area of the synthesized netlist plus the macro area, over
 the core area. Each macro measures 479.78 x 397.5 um, so the eight take
 1.526 mm2. With 0.40 mm2 of cells the core area is 1.926 / 0.46 = 4.19 mm2,
 which at an aspect ratio of 1.5 gives about 2,510 x 1,670 um. The core is
-sized this way from each netlist until the RTL is frozen. The outline of
-that netlist is then fixed as a die and core area.
+sized this way from each netlist until the RTL is frozen. The RTL was frozen
+at commit ``e42fc39``, whose RTL is unchanged since. Its netlist of 78,970
+cells was sized by the flow at 46% utilization and a 1.5:1 aspect ratio, and
+that outline is now fixed as a die of 2,597.21 x 1,738.225 um (4.515 mm2)
+with the core at 10.12, 10.88 to 2,587.04, 1,727.2 um (2,576.92 x 1,716.32
+um, 1.501:1). After freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 The channels follow from the macro rows, as listed in Table 7.1. The
 heights of S and B and the widths of the west margin and the gaps are
@@ -642,7 +647,7 @@ both read faces look into channel A and both write faces look outward.
 
 The macros are found by their master and by instance-name patterns that
 accept both ``.`` and ``/`` as hierarchy separator. Their placement is
-given in Table 7.2 for the frozen netlist (run ``base``, core 2,576.92 x
+given in Table 7.2 for the frozen netlist (run ``final``, core 2,576.92 x
 1,716.32 um, with its origin at 10.12, 10.88 um). The x positions do not
 depend on the core size. The y position of the north row follows the core
 height.
@@ -779,7 +784,7 @@ router, all at macro faces).
 For the fixed outline there are 706 reserved tracks, covered by 1,746
 obstructions. The macros interrupt 1,040 track spans with 414,168 um of
 reserved track, of which 768 um are face extensions at 216 spans (run
-``base``). The list of interruptions (x, y span, macro and the pins at the
+``final``). The list of interruptions (x, y span, macro and the pins at the
 track) is written with every floorplan to ``reserved_tracks.rpt`` in the
 flow's report folder for the integration
 notes. The met4 straps of Section 7.4 lie between reserved tracks, and no
@@ -875,7 +880,7 @@ paths between them are timed. Every trunk net is routed on met3 and met4
 (Section 7.5.2).
 
 The tree builder takes each of the six ``clk`` clock gates as one sink of
-the root tree and builds the branch below it on its own. In run ``base`` the
+the root tree and builds the branch below it on its own. In run ``full1`` the
 gated registers arrived 0.6 to 1.1 ns before the free ones at the slow
 corner, and the ``aclk`` registers about 2.3 ns before the ``clk``
 registers. After the tree is built, ``flow/clock_balance.tcl`` puts clock

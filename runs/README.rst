@@ -354,16 +354,16 @@ Section 7.5.2), and the ECO stage legalizes the diodes with the padding.
 
 The clock report of ``trial2r`` gave a ``clk`` skew of 1.896 ns at ss after
 extraction, against the target of 250 ps. Grouped by branch on the tree of
-run ``base`` (placement parasitics, ss), the free registers arrived at 6.19
+run ``full1`` (placement parasitics, ss), the free registers arrived at 6.19
 ns on average and the six gated branches at 5.12 to 5.55 ns, while the
 ``aclk`` registers arrived at 3.89 ns. Run ``ctsB`` repeated the tree of
-``base`` with ``flow/clock_balance.tcl``, which put 23 buffers after the
+``full1`` with ``flow/clock_balance.tcl``, which put 23 buffers after the
 gates and 10 at the ``aclk`` root. Its figures are given in Table 7.1.
 
 .. table:: Table 7.1 Mean clock arrival by branch at ss, placement parasitics
 
    ================================  =====  ==================  ==================
-   branch                            sinks  base (ns)           ctsB (ns)
+   branch                            sinks  full1 (ns)           ctsB (ns)
    ================================  =====  ==================  ==================
    clk, free registers               2,989  5.70 to 6.32        5.70 to 6.32
    clk, lane gate                    2,848  4.88 to 5.47        5.73 to 6.32
@@ -382,13 +382,68 @@ the domains no longer cross 2.3 ns of skew. The spread inside each branch,
 up to 0.6 ns, is the tree builder's own and is left as it is, so the
 target of 250 ps is still missed.
 
-8. Run table
+8. Full runs to sign-off
+========================
+
+Run ``full1`` was ``make signoff`` on a clean checkout of commit
+``2093b90``, the first full pass, before the clock balance, the trunk guides
+and the ECO stage. Run ``final`` was ``make signoff SIGNOFF_ARGS=--record``
+on a clean checkout, started at commit ``35cb7e5`` and brought forward to
+``f3cecf1`` as the route and ECO stages were mended. Its first global route
+stopped with GRT-0116 (46 tracks of overflow in 5 gcells beside the macro
+faces), and its first detailed route reached 0 violations and then stopped
+in the flow's own antenna repair::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [ERROR GRT-0183] Net u_ring/u_stage2_bank0/net8111: heap underflow during 3D maze routing.
+
+After the second fix the detailed-routing steps were run once by hand from
+the stage's kept global route, with the same settings that the Makefile now
+passes, and the stage's stamp was written from the same inputs, so the
+later stages ran from the Makefile. The sign-off results of both runs are
+in ``full1/signoff_summary.txt`` and ``final/signoff_summary.txt``, and the
+head of the compliance report in ``final/compliance_excerpt.rpt``. The main
+figures are given in Table 8.1.
+
+.. table:: Table 8.1 Full runs at the slow corner unless noted
+
+   ===================================  ====================  ====================
+   figure                               full1 (``2093b90``)   final (``f3cecf1``)
+   ===================================  ====================  ====================
+   setup slack, worst mode and corner   +0.012 ns             +0.111 ns
+   hold slack, ff                       -0.026 ns (3 paths)   +0.016 ns
+   port registers from the mean         0.608 ns (limit 0.5)  0.421 ns
+   clock skew (sign-off figure)         1.465 ns              1.084 ns
+   clock-pin slew at tt                 299 ps (12 pins)      283 ps (12 pins)
+   slew misses / capacitance misses     2,238 / 107 (trial2r) 19 / 2
+   antenna nets                         1                     1
+   router violations, DRC, LVS          0, clean, clean       0, clean, clean
+   power, IR drop                       119.6 mW, 0.34%       120.3 mW, 0.34%
+   placed cells, utilization            100,090, 51.6%        98,596, 51.3%
+   trunk shapes below met3              not run               3,090
+   sign-off                             FAIL (8 checks)       FAIL (4 checks)
+   ===================================  ====================  ====================
+
+The ECO stage of ``final`` ran 44 minutes. It repaired the slew and
+capacitance that the antenna diodes had added, and setup and hold on the
+extracted layout, and rerouted 1,145 nets with 0 violations. After its
+antenna passes one net into an SRAM data pin was still over its ratio.
+The trunk guides lifted every met1 and met2 gcell of a trunk net that holds
+no pin, but the detailed router still used met2 within the pin gcells and
+at the edge pins, so the trunk count fell only from 3,328 to 3,090, and
+met1 from 5.0 mm to 2.1 mm. The RTL check fails because synthesis turns the
+eight-entry arrays of the statistics engine and the class sums into memory
+rows of 48 bits, which the check pairs with the wrong RTL words. A check of
+the synthesized netlist made with the slang option
+``--no-implicit-memories`` passed, and no layout has been built with it yet.
+
+9. Run table
 ============
 
-Table 6.1 lists every run that decided something. Hold is the worst hold
+Table 9.1 lists every run that decided something. Hold is the worst hold
 slack at the fast corner where the flow reported it.
 
-.. table:: Table 6.1 Runs
+.. table:: Table 9.1 Runs
 
    ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
    run       TAPS  stage reached      WNS (ns)    TNS (ns)   hold        overflow  DRC    area (um2)
@@ -396,23 +451,17 @@ slack at the fast corner where the flow reported it.
    base      4     global placement   +2.285      0          +0.032      \-        \-     2,371,540
    trial     2     global route       -2.27       -65.1      repaired    147       \-     2,166,759
    trial2    2     global route       +0.009      \-         +0.052      0         \-     2,214,674
+   trial2r   2     GDS, sign-off      -0.112      \-         -0.043      0         0      \-
+   ctsB      2     clock tree         +2.156      0          +0.165      \-        \-     \-
+   full1     2     GDS, sign-off      +0.012      0          -0.026      0         0      2,233,548
+   final     2     GDS, sign-off      +0.111      0          +0.016      46        0      2,221,873
    ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
 
 The area is that of the cells and macros, as the flow reports it after the
 tree. The WNS of ``base`` is at global placement with ideal clocks, that of
 ``trial`` after the tree and its repair, and that of ``trial2`` after repair
-on global-route parasitics, all at the slow corner. Hold is the margin that
-the flow's repair reached.
-
-9. Not yet run
-==============
-
-The clock tree, routing and finishing stages have not been run on the
-block, so no slack after the tree and no routed figure exists yet. The
-clock-tree hook (``flow/post_cts.tcl``) has run only on the stand-in
-design of the flow bring-up, where it re-read the constraints against the
-built tree and repaired 326 hold endpoints with 454 buffers. The sign-off
-steps of CI (``--only lock,design,bench`` and ``--early``) need the
-sign-off configuration of the block. ``--early`` passed on the placed block
-with a configuration of the flow bring-up, which adds port budgets for the
-scan ports, the resets and the shift mode.
+on global-route parasitics, that of ``ctsB`` after the tree on placement
+parasitics, and those of ``trial2r``, ``full1`` and ``final`` from the
+sign-off, all at the slow corner. Hold is the margin that the flow's repair
+reached, or the sign-off's at ff. The overflow of ``final`` is left to the
+detailed router, which ended with 0 violations.
