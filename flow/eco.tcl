@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set rules_dir [file join [file dirname [file normalize [info script]]] rules]
+source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
 
 # A second round reads the first round's result.
 set input  [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route" }]
@@ -14,6 +15,12 @@ set input_sdc [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) :
 
 set slew_margin    20
 set cap_margin     20
+# Pins within this share of their slew limit on the extracted wires get a
+# strong buffer at the driver (percent)
+set extracted_slew_margin 10
+# The design's slew limit, the library's default_max_transition
+# (specification Section 8.2); the check below lowers it for one report.
+set slew_limit     1.5
 set setup_margin   0.1
 set hold_margin    0.05
 set route_tries    4
@@ -35,19 +42,42 @@ proc fail { id text } {
 # Extraction runs in a session of its own. It reorders the wires of the
 # database it reads, and detailed_route then misreads some reordered wires
 # as diagonal (DRT-1010).
-proc extract { odb spef } {
-  set script [file join $::env(OBJECTS_DIR) [file rootname [file tail $spef]]_extract.tcl]
-  set handle [open $script w]
-  puts $handle "read_db $odb"
-  puts $handle "define_process_corner -ext_model_index 0 X"
-  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $handle "write_spef $spef"
-  close $handle
+#
+# Each corner gets the kit's extraction rules of its own RC corner: the
+# slow corner the maximum, the fast corner the minimum, as at sign-off.
+# With the platform's one set of rules at both corners, the ECO read
+# 1.421 ns on a pin that sign-off's slow-corner parasitics put at
+# 1.518 ns (run release4), and left it unrepaired.
+set rc_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
-  file delete $spef
-  log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
-    -exit $script >@ stdout 2>@ stderr
-  log_cmd read_spef $spef
+proc extract { odb spef } {
+  set stem [file rootname $spef]
+  dict for { corner rules } $::rc_rules {
+    if { ![file isfile $rules] } {
+      fail 9610 "no extraction rules $rules for corner $corner"
+    }
+    set out ${stem}_$corner.spef
+    set script [file join $::env(OBJECTS_DIR) [file tail ${stem}_${corner}]_extract.tcl]
+    set handle [open $script w]
+    puts $handle "read_db $odb"
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle "extract_parasitics -ext_model_file $rules"
+    puts $handle "write_spef $out"
+    close $handle
+    file delete $out
+    log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+      -exit $script >@ stdout 2>@ stderr
+    if { ![file isfile $out] } {
+      fail 9611 "extraction wrote no $out"
+    }
+  }
+  dict for { corner rules } $::rc_rules {
+    log_cmd read_spef -corner $corner ${stem}_$corner.spef
+  }
+  # The slow corner's file also stands under the stage's own name.
+  file copy -force ${stem}_slow.spef $spef
 }
 
 proc read_constraints { } {
@@ -559,6 +589,12 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   set_dont_use $registers
   set before_edits [snapshot]
 
+  # Level trim of both clock trees on this round's extracted wires
+  hold_clock_tree 0
+  set trimmed [clock_trim {clk aclk}]
+  hold_clock_tree 1
+  utl::info FLW 9623 "round $round: [llength $trimmed] clock drivers trimmed"
+
   # Diodes come off before the global router first reads the design.
   # repair_antennas later crashed in dbInst::getBBox (signal 11) when they
   # were removed inside its incremental session. Nets into SRAM inputs get
@@ -784,9 +820,16 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   set macro_pins {}
   set long_nets  {}
   foreach check {-max_capacitance -max_fanout -max_slew} {
+    if { $check eq "-max_slew" } {
+      set_max_transition [expr { $slew_limit * (1 - $extracted_slew_margin / 100.0) }] [current_design]
+    }
     sta::redirect_string_begin
     report_check_types $check -violators
-    foreach line [split [sta::redirect_string_end] \n] {
+    set report [sta::redirect_string_end]
+    if { $check eq "-max_slew" } {
+      set_max_transition $slew_limit [current_design]
+    }
+    foreach line [split $report \n] {
       if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} [string trim $line] -> name]
            || [dict exists $sram_pins $name] } {
         continue
