@@ -289,9 +289,16 @@ TYPICAL_LIBS := $(LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
                 $(LIB_DIR)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 CHECKS    := build/checks
 
+# The clock and SRAM pin reports read the routed database's parasitics at
+# each RC corner, as sign-off pairs them: maximum rules at ss, nominal at
+# tt, minimum at ff.
 check-final:
 	@mkdir -p $(CHECKS)
 	status=0; \
+	for corner in slow typical fast; do \
+	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(CHECKS)/6_final_$$corner.spef \
+	    $(OPENROAD) -no_splash -threads 4 -exit scripts/extract_corner.tcl || status=1; \
+	done; \
 	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_TRACKS=$(REPORTS)/reserved_tracks.rpt CHECK_LIBS="$(SLOW_LIBS)" \
 	  CHECK_CLOCK_PORTS="clk aclk" CHECK_REPORT=$(CHECKS)/compliance.rpt \
 	  $(OPENROAD) -no_splash -threads 4 -exit scripts/compliance.tcl || status=1; \
@@ -299,13 +306,13 @@ check-final:
 	  $(OPENROAD) -no_splash -threads 4 -exit scripts/utilization.tcl || status=1; \
 	for corner in slow fast; do for sdc in $(SDC); do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
+	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(CHECKS)/6_final_$$corner.spef CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
 	    CHECK_LIBS="$$libs" CHECK_REPORT=$(CHECKS)/clock_$${corner}_$$(basename $$sdc .sdc).rpt \
 	    $(OPENROAD) -no_splash -threads 4 -exit scripts/clock_report.tcl || status=1; \
 	done; done; \
 	for corner in slow typical fast; do for sdc in $(SDC); do \
 	  case $$corner in slow) libs="$(SLOW_LIBS)" ;; typical) libs="$(TYPICAL_LIBS)" ;; fast) libs="$(FAST_LIBS)" ;; esac; \
-	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
+	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(CHECKS)/6_final_$$corner.spef CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
 	    CHECK_LIBS="$$libs" CHECK_CONFIG=$(SIGNOFF_CONFIG) \
 	    CHECK_REPORT=$(CHECKS)/sram_pin_slew_$${corner}_$$(basename $$sdc .sdc).rpt \
 	    $(OPENROAD) -no_splash -threads 4 -exit scripts/sram_pin_slew.tcl || status=1; \
@@ -318,6 +325,11 @@ check-final:
 # Each own check on its failing inputs, which must fail
 selftest:
 	tests/cases/run_layout_cases.sh build/layout_cases
+	@mkdir -p build/selftest
+	! CHECK_ODB=tests/cases/missing.odb CHECK_CORNER=slow CHECK_SPEF=build/selftest/missing.spef \
+	  $(OPENROAD) -no_splash -exit scripts/extract_corner.tcl
+	! CHECK_ODB=Makefile CHECK_CORNER=worst CHECK_SPEF=build/selftest/worst.spef \
+	  $(OPENROAD) -no_splash -exit scripts/extract_corner.tcl
 	$(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_small/crowberry_acc.v \
 	  --chains tests/cases/scan_small/scan_chains.txt --out build/selftest/scan_small
 	! $(PYTHON) scripts/scan_shift.py --netlist tests/cases/scan_cut/crowberry_acc.v \
