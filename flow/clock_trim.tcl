@@ -157,14 +157,14 @@ proc clock_trim { roots } {
       set chosen $master
       for { set smaller [expr { $index - 1 }] } { $smaller >= 0 } { incr smaller -1 } {
         set cell [lindex $::trim_sizes $smaller]
-        replace_cell $sta_inst [get_lib_cells */$cell]
+        replace_cell $sta_inst [lindex [get_lib_cells */$cell] 0]
         if { [trim_latest $sinks] > $target - $::trim_guard || [trim_slew $inst] > $limit } {
           break
         }
         set chosen $cell
       }
       if { $chosen ne [[$inst getMaster] getName] } {
-        replace_cell $sta_inst [get_lib_cells */$chosen]
+        replace_cell $sta_inst [lindex [get_lib_cells */$chosen] 0]
       }
       if { $chosen ne $master } {
         lappend resized $inst
