@@ -935,7 +935,19 @@ about 5 ns, because it charges every clock wire at a higher capacitance. The ske
 on global-route parasitics, and from the geometry of the top. Over six levels
 in series this gives 0.2 ns as a root-sum-square and up to 0.5 ns in the
 worst case, against the 250 ps target, so the target needs a trim of the
-level delays that the flow does not do yet. The run record gives the measured figures.
+level delays. The run record gives the measured figures.
+
+The trim is made on the routed tree, in each round of the ECO stage, on the
+parasitics extracted at the slow corner with the kit's maximum rules. Going
+from the root down, each branch, region and leaf driver gets the smallest
+clock buffer (``clkbuf_16`` down to ``clkbuf_1``) that keeps the latest
+register below it at least 30 ps before the tree's latest arrival, with
+the output slew at most 0.21 ns where it drives register clock pins and
+0.40 ns elsewhere. It adds no cell and only makes cells smaller, so every
+resized driver keeps its origin; the trunk stages, clock gates and the SRAM
+clock chains are not trimmed. The trim can only delay early registers: a
+leaf already at ``clkbuf_1`` cannot be slowed further, and the latest
+registers, below the most loaded lane gate clones, stay where they are.
 
 The tree builder is given only the two tap nets (``-clk_nets``), since it
 skips a net that a clock buffer drives and builds nothing below a clock

@@ -878,10 +878,31 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   }
   set_case_analysis 0 $scan_mode
 
+  # Sign-off holds scan_en constant in both modes (0 in func, 1 in shift),
+  # so no path that it times ends at a clock gate's scan enable. The flow
+  # leaves scan_en free only for the shift paths' hold repair. Its paths
+  # into the held gates' SCE pins are taken out of the repairs, which would
+  # otherwise buffer onto held nets: at the slow corner's maximum RC they
+  # missed setup by 0.377 ns and repair_timing stopped with ODB-0373 (run
+  # release5, second start). The exception is removed after the repairs.
+  set sce_pins {}
+  foreach inst $held_cells {
+    set sce [$inst findITerm SCE]
+    if { $sce != "NULL" && [$sce getNet] != "NULL" } {
+      lappend sce_pins [sta::find_pin [$inst getName]/SCE]
+    }
+  }
+  if { [llength $sce_pins] > 0 } {
+    set_false_path -to $sce_pins
+  }
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     {*}$match_footprint -verbose
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     {*}$match_footprint -verbose
+  if { [llength $sce_pins] > 0 } {
+    unset_path_exceptions -to $sce_pins
+  }
+  utl::info FLW 9624 "[llength $sce_pins] clock gate scan enable pins left out of the timing repairs"
 
   foreach net $held_inputs {
     $net setDoNotTouch 0
