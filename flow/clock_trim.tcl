@@ -6,21 +6,30 @@
 # The planned tree (clock_tree.tcl) gives each level one cell size, so a
 # driver with a light load is faster than its neighbours on the same level
 # and its registers arrive early. The trim walks each tree from its root
-# down and gives every branch, region and leaf driver the smallest clock
-# buffer that keeps its latest register behind the tree's latest arrival
-# at the slow corner. It adds no cell and only makes drivers smaller, so no
-# cell grows out of its place: the resized drivers keep their origins, and
-# their nets are routed again by the caller.
+# down and gives every branch, region and leaf driver the slowest clock
+# buffer of no greater width that keeps its latest register behind the
+# tree's latest arrival at the slow corner. It adds no cell and no cell
+# grows out of its place: the resized drivers keep their origins, and their
+# nets are routed again by the caller.
 #
 # Sourced by eco.tcl after the slow corner's parasitics are read. Call
 # clock_trim with the root ports; it returns the resized instances.
 
+# Clock buffers from the fastest to the slowest. A driver may take any cell
+# after its own in this list whose outline is no wider, so that it keeps
+# its origin and no neighbour moves: a clkbuf_16 or clkbuf_8 of a light
+# branch can become a delay buffer, a clkbuf_4 only a smaller clkbuf.
 set ::trim_sizes {
-  sky130_fd_sc_hd__clkbuf_1
-  sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 # Trunk stages feed every register alike, and the SRAM clock chains are
 # sized for the macro pin; neither is trimmed.
@@ -143,7 +152,17 @@ proc clock_trim { roots } {
           set fixed 1
         }
       }
-      if { $index <= 0 || $fixed } {
+      if { $index < 0 || $fixed } {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set slower {}
+      foreach cell [lrange $::trim_sizes [expr { $index + 1 }] end] {
+        if { [[[ord::get_db] findMaster $cell] getWidth] <= $width } {
+          lappend slower $cell
+        }
+      }
+      if { [llength $slower] == 0 } {
         continue
       }
       set sinks [dict get $::trim_sinks [$inst getName]]
@@ -155,8 +174,7 @@ proc clock_trim { roots } {
       set limit [expr { max($limit, [trim_slew $inst]) }]
       set sta_inst [sta::find_instance [$inst getName]]
       set chosen $master
-      for { set smaller [expr { $index - 1 }] } { $smaller >= 0 } { incr smaller -1 } {
-        set cell [lindex $::trim_sizes $smaller]
+      foreach cell $slower {
         replace_cell $sta_inst [lindex [get_lib_cells */$cell] 0]
         if { [trim_latest $sinks] > $target - $::trim_guard || [trim_slew $inst] > $limit } {
           break
@@ -179,4 +197,211 @@ proc clock_trim { roots } {
       $root $count [llength $::trim_order] [llength $all] $before_early $target $early [trim_latest $all]]
   }
   return $resized
+}
+
+# ----------------------------------------------------------------------
+# Early registers onto later leaves
+# ----------------------------------------------------------------------
+#
+# A register group cut off at the edge of a cluster gets a leaf driver and
+# a region driver of two loads each, which the trim cannot slow below
+# clkbuf_1. Such registers stay early, and where one sits on a port path
+# sign-off's port check measures it against the mean of all registers.
+# Each register more than trim_floor before the tree's mean arrival moves
+# to the nearest leaf net within trim_reach of it that has the same clock
+# gate above it (or none), a clock buffer (no delay buffer) as driver, a sink slew of at
+# most trim_move_slew and fewer than trim_move_loads loads, and whose
+# registers arrive between the floor plus trim_move_gap and the tree's
+# latest arrival less the guard. A leaf or region driver left without loads
+# is removed with its net. The caller routes the changed nets again.
+
+set ::trim_floor      0.42
+set ::trim_reach      60.0
+set ::trim_move_slew  0.180
+set ::trim_move_loads 16
+set ::trim_move_gap   0.10
+
+proc trim_is_gate { inst } {
+  return [string match "*dlclkp*" [[$inst getMaster] getName]]
+}
+
+# Leaf nets and sinks below a clock net, each with the clock gate above it
+proc move_walk { net gate } {
+  set has_sink 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [trim_output $inst]
+    if { $output == "NULL" } {
+      set master [$inst getMaster]
+      if { [$master isSequential] && ![$master isBlock] } {
+        lappend ::move_sinks [list $iterm $net $gate]
+        set has_sink 1
+      }
+      continue
+    }
+    move_walk [$output getNet] [expr { [trim_is_gate $inst] ? [$inst getName] : $gate }]
+  }
+  if { $has_sink } {
+    lappend ::move_leaves [list $net $gate]
+  }
+}
+
+proc trim_pin_name { iterm } {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc trim_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Removes a clock buffer that drives nothing but diodes, then its parent
+# if that is left without loads too. The diodes stay, unconnected.
+proc trim_prune { net } {
+  set count 0
+  while { $net != "NULL" } {
+    set driver [trim_net_driver $net]
+    if { $driver == "NULL" } {
+      return $count
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal]
+           && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+        lappend loads $iterm
+      }
+    }
+    set inst [$driver getInst]
+    if { [llength $loads] > 0 || [lsearch -exact $::trim_sizes [[$inst getMaster] getName]] < 0 } {
+      return $count
+    }
+    set parent NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set parent [$iterm getNet]
+      }
+    }
+    # diodes on the net are left unconnected, for the caller to remove
+    utl::info FLW 9626 "clock driver [$inst getName] left without loads, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr count
+    set net $parent
+  }
+  return $count
+}
+
+proc clock_move_early { roots } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach root $roots {
+    set root_moved 0
+    set ::move_sinks {}
+    set ::move_leaves {}
+    move_walk [[$block findBTerm $root] getNet] ""
+    set sum 0.0
+    set count 0
+    set ::trim_sinks {}
+    set ::trim_order {}
+    foreach name [trim_walk [[$block findBTerm $root] getNet] 0] {
+      set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+    set mean [expr { $sum / $count }]
+    set floor [expr { $mean - $::trim_floor }]
+    set latest [trim_latest [trim_walk [[$block findBTerm $root] getNet] 0]]
+
+    # Leaf nets that may take a register
+    set takers {}
+    foreach leaf $::move_leaves {
+      lassign $leaf net gate
+      set driver [trim_net_driver $net]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set size [lsearch -exact $::trim_sizes [[[$driver getInst] getMaster] getName]]
+      if { $size < 0 || $size > 4 } {
+        continue
+      }
+      set loads 0
+      set early 1e30
+      set late -1e30
+      set slew 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] || [trim_output [$iterm getInst]] != "NULL" } {
+          continue
+        }
+        incr loads
+        set pin [sta::find_pin [trim_pin_name $iterm]]
+        set arrival [get_property $pin arrival_max_rise]
+        set early [expr { min($early, $arrival) }]
+        set late [expr { max($late, $arrival) }]
+        set slew [expr { max($slew, [get_property $pin slew_max_rise]) }]
+      }
+      if { $loads >= $::trim_move_loads || $early < $floor + $::trim_move_gap
+           || $late > $latest - $::trim_guard || $slew > $::trim_move_slew } {
+        continue
+      }
+      set box [$driver getBBox]
+      dict set takers [$net getName] [list $net $gate [$box xCenter] [$box yCenter] $loads]
+    }
+
+    set left {}
+    foreach sink $::move_sinks {
+      lassign $sink iterm net gate
+      set arrival [get_property [sta::find_pin [trim_pin_name $iterm]] arrival_max_rise]
+      if { $arrival >= $floor } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set best {}
+      set best_gap 1e30
+      dict for { name taker } $takers {
+        lassign $taker other other_gate x y loads
+        if { $other_gate ne $gate || $other eq $net || $loads >= $::trim_move_loads } {
+          continue
+        }
+        set gap [expr { hypot($x - [$box xCenter], $y - [$box yCenter]) / double($dbu) }]
+        if { $gap <= $::trim_reach && $gap < $best_gap } {
+          set best $name
+          set best_gap $gap
+        }
+      }
+      if { $best eq {} } {
+        lappend left [trim_pin_name $iterm]
+        continue
+      }
+      set taker [dict get $takers $best]
+      set other [lindex $taker 0]
+      $iterm disconnect
+      $iterm connect $other
+      dict set takers $best [lreplace $taker 4 4 [expr { [lindex $taker 4] + 1 }]]
+      lappend moved [list [trim_pin_name $iterm] [$net getName] $best $best_gap]
+      incr root_moved
+      dict set ::move_old $net 1
+    }
+    utl::info FLW 9625 [format "clock %s: mean %.3f ns, %d registers before %.3f ns moved to later leaves, %d left where they were" \
+      $root $mean $root_moved $floor [llength $left]]
+    foreach name $left {
+      utl::info FLW 9627 "no later leaf within $::trim_reach um of $name"
+    }
+  }
+  set removed 0
+  if { [info exists ::move_old] } {
+    foreach net [dict keys $::move_old] {
+      incr removed [trim_prune $net]
+    }
+    unset ::move_old
+  }
+  utl::info FLW 9628 "[llength $moved] registers moved, $removed clock drivers removed"
+  return $moved
 }

@@ -484,20 +484,23 @@ utl::info FLW 9581 "antenna violations before: [check_antennas]"
 # Clock tree kept out of the repairs
 # ----------------------------------------------------------------------
 
-set held_nets  {}
-set held_cells {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" || [$net isDoNotTouch] } {
-    continue
-  }
-  lappend held_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] && ![$inst isDoNotTouch] } {
-      lappend held_cells $inst
+proc find_held_clock_tree { } {
+  set ::held_nets  {}
+  set ::held_cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net isDoNotTouch] } {
+      continue
+    }
+    lappend ::held_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && ![$inst isDoNotTouch] } {
+        lappend ::held_cells $inst
+      }
     }
   }
 }
+find_held_clock_tree
 
 # The enable and scan enable nets of held clock gates are held during
 # repair, which would otherwise rebuffer them and stop on the gate's pin
@@ -589,11 +592,18 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   set_dont_use $registers
   set before_edits [snapshot]
 
-  # Level trim of both clock trees on this round's extracted wires
+  # Level trim of both clock trees on this round's extracted wires. In the
+  # first round, registers that the trim leaves early move to later leaves
+  # (a driver left without loads goes, and its diodes, now unconnected, go
+  # with the unneeded diodes below).
   hold_clock_tree 0
   set trimmed [clock_trim {clk aclk}]
-  hold_clock_tree 1
   utl::info FLW 9623 "round $round: [llength $trimmed] clock drivers trimmed"
+  if { $round == 1 } {
+    clock_move_early {clk aclk}
+    find_held_clock_tree
+  }
+  hold_clock_tree 1
 
   # Diodes come off before the global router first reads the design.
   # repair_antennas later crashed in dbInst::getBBox (signal 11) when they
@@ -879,14 +889,15 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   set_case_analysis 0 $scan_mode
 
   # Sign-off holds scan_en constant in both modes (0 in func, 1 in shift),
-  # so no path that it times ends at a clock gate's scan enable. The flow
-  # leaves scan_en free only for the shift paths' hold repair. Its paths
-  # into the held gates' SCE pins are taken out of the repairs, which would
-  # otherwise buffer onto held nets: at the slow corner's maximum RC they
-  # missed setup by 0.377 ns and repair_timing stopped with ODB-0373 (run
-  # release5, second start). The exception is removed after the repairs.
+  # so no path that it times ends at a scan enable pin (SCE) of a scan flop
+  # or clock gate. The flow leaves scan_en free only for the shift paths'
+  # hold repair, at the SD pins. Paths into SCE pins are taken out of the
+  # repairs, which would otherwise buffer onto the held scan enable net: at
+  # the slow corner's maximum RC they missed setup by up to 0.377 ns, and
+  # repair_timing stopped with ODB-0373 (run release5, second and third
+  # starts). The exception is removed after the repairs.
   set sce_pins {}
-  foreach inst $held_cells {
+  foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
     if { $sce != "NULL" && [$sce getNet] != "NULL" } {
       lappend sce_pins [sta::find_pin [$inst getName]/SCE]
@@ -902,7 +913,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   if { [llength $sce_pins] > 0 } {
     unset_path_exceptions -to $sce_pins
   }
-  utl::info FLW 9624 "[llength $sce_pins] clock gate scan enable pins left out of the timing repairs"
+  utl::info FLW 9624 "[llength $sce_pins] scan enable pins left out of the timing repairs"
 
   foreach net $held_inputs {
     $net setDoNotTouch 0
