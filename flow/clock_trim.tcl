@@ -40,8 +40,9 @@ set ::trim_guard     0.030
 set ::trim_step      0.015
 # Slew limits at the slow corner: a driver of register or macro clock pins
 # keeps them within the 150 ps at tt of the clock slew item (about 0.63 of
-# the slow figure on these trees), other drivers within 0.40 ns.
-set ::trim_sink_slew 0.210
+# the slow figure on these trees, less the spread of the reroute), other
+# drivers within 0.40 ns.
+set ::trim_sink_slew 0.190
 set ::trim_node_slew 0.400
 
 # Output of a cell that drives a clock net, NULL for a clock pin
@@ -122,6 +123,9 @@ proc trim_drives_sinks { inst } {
   return 0
 }
 
+# Master of each trimmed driver before its first trim
+set ::trim_before {}
+
 proc clock_trim { roots } {
   set block [ord::get_db_block]
   set resized {}
@@ -174,6 +178,9 @@ proc clock_trim { roots } {
       set limit [expr { max($limit, [trim_slew $inst]) }]
       set sta_inst [sta::find_instance [$inst getName]]
       set chosen $master
+      if { ![dict exists $::trim_before [$inst getName]] } {
+        dict set ::trim_before [$inst getName] $master
+      }
       foreach cell $slower {
         replace_cell $sta_inst [lindex [get_lib_cells */$cell] 0]
         if { [trim_latest $sinks] > $target - $::trim_guard || [trim_slew $inst] > $limit } {
@@ -209,7 +216,8 @@ proc clock_trim { roots } {
 # sign-off's port check measures it against the mean of all registers.
 # Each register more than trim_floor before the tree's mean arrival moves
 # to the nearest leaf net within trim_reach of it that has the same clock
-# gate above it (or none), a clock buffer (no delay buffer) as driver, a sink slew of at
+# gate above it (or none), a driver of clkbuf_4 or more before the trim
+# (restored to that size once it takes a register), a sink slew of at
 # most trim_move_slew and fewer than trim_move_loads loads, and whose
 # registers arrive between the floor plus trim_move_gap and the tree's
 # latest arrival less the guard. A leaf or region driver left without loads
@@ -328,8 +336,13 @@ proc clock_move_early { roots } {
       if { $driver == "NULL" } {
         continue
       }
-      set size [lsearch -exact $::trim_sizes [[[$driver getInst] getMaster] getName]]
-      if { $size < 0 || $size > 4 } {
+      set name [[$driver getInst] getName]
+      set master [[[$driver getInst] getMaster] getName]
+      if { [dict exists $::trim_before $name] } {
+        set master [dict get $::trim_before $name]
+      }
+      set size [lsearch -exact $::trim_sizes $master]
+      if { $size < 0 || $size > 2 } {
         continue
       }
       set loads 0
@@ -395,6 +408,22 @@ proc clock_move_early { roots } {
       utl::info FLW 9627 "no later leaf within $::trim_reach um of $name"
     }
   }
+  # A leaf that takes registers gets back the cell that it had before the
+  # trim: its extracted wire does not yet hold the new loads, and with four
+  # more registers a leaf trimmed to clkbuf_1 gave 196 ps at tt (run
+  # release5). The next round trims it again on its routed wire.
+  set restored 0
+  foreach move $moved {
+    set net [$block findNet [lindex $move 2]]
+    set driver [[trim_net_driver $net] getInst]
+    set name [$driver getName]
+    if { [dict exists $::trim_before $name]
+         && [[$driver getMaster] getName] ne [dict get $::trim_before $name] } {
+      replace_cell [sta::find_instance $name] [lindex [get_lib_cells */[dict get $::trim_before $name]] 0]
+      incr restored
+    }
+  }
+  utl::info FLW 9629 "$restored leaf drivers that took registers restored to their size before the trim"
   set removed 0
   if { [info exists ::move_old] } {
     foreach net [dict keys $::move_old] {
