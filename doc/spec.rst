@@ -939,15 +939,28 @@ level delays. The run record gives the measured figures.
 
 The trim is made on the routed tree, in each round of the ECO stage, on the
 parasitics extracted at the slow corner with the kit's maximum rules. Going
-from the root down, each branch, region and leaf driver gets the smallest
-clock buffer (``clkbuf_16`` down to ``clkbuf_1``) that keeps the latest
-register below it at least 30 ps before the tree's latest arrival, with
-the output slew at most 0.21 ns where it drives register clock pins and
-0.40 ns elsewhere. It adds no cell and only makes cells smaller, so every
-resized driver keeps its origin; the trunk stages, clock gates and the SRAM
-clock chains are not trimmed. The trim can only delay early registers: a
-leaf already at ``clkbuf_1`` cannot be slowed further, and the latest
-registers, below the most loaded lane gate clones, stay where they are.
+from the root down, each branch, region and leaf driver gets the slowest
+clock buffer of no greater width that keeps the latest register below it at
+least 30 ps before the tree's latest arrival, with the output slew at most
+0.21 ns where it drives register clock pins and 0.40 ns elsewhere. The
+cells from fast to slow are ``clkbuf_16``, ``_8``, ``_4``, ``_2``, ``_1``
+and the clock delay buffers ``clkdlybuf4s15`` to ``clkdlybuf4s50``; the
+delay buffers, 3.68 um wide, fit only where a ``clkbuf_8`` or ``clkbuf_16``
+stood, that is on the branch level and the top. The trim adds no cell and
+no cell grows, so every resized driver keeps its origin; the trunk stages,
+clock gates and SRAM clock chains are not trimmed.
+
+A register group cut off at the edge of a cluster has leaf and region
+drivers of one or two loads, which stay early at ``clkbuf_1``. In the first
+ECO round, each register that is still more than 0.42 ns (derated) before
+the tree's mean arrival moves to the nearest leaf net within 60 um that has
+the same clock gate above it (or none), a clock buffer as driver, a sink
+slew of at most 0.18 ns, fewer than 16 loads, and registers between that
+bound plus 0.1 ns and the latest arrival less 30 ps. A driver left without
+loads is removed. This keeps the registers on port paths within the
+sign-off bound of 0.5 ns from the mean. The trim can only delay early
+registers, so the latest registers, below the most loaded lane gate clones,
+set the skew.
 
 The tree builder is given only the two tap nets (``-clk_nets``), since it
 skips a net that a clock buffer drives and builds nothing below a clock
