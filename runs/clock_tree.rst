@@ -179,3 +179,75 @@ port registers of the pixel input arrive 0.604 ns before the mean, against
 global-route parasitics, and the ECO stage rerouted every clock net. The
 level trim that Section 8.1 of the specification asks for is not in the
 flow, so the 250 ps target stays open.
+
+7. Level trim on the routed tree
+================================
+
+7.1 Where the skew comes from
+-----------------------------
+
+On the routed layout of ``release4``, extracted as sign-off does at the
+slow corner, the arrival at the output of each level spreads as follows
+(clk, ns):
+
+.. table:: Table 7.1 Arrival by level, release4, slow corner, maximum RC
+
+   ==================  =====  ============  ============  ===========  ==========
+   level               cells  input         output        delay        input slew
+   ==================  =====  ============  ============  ===========  ==========
+   trunk               4      0.08 - 0.99   0.38 - 1.23   0.24 - 0.30  0.12
+   top (tree builder)  9      1.23 - 2.28   1.57 - 3.42   0.34 - 1.14  0.19
+   branch              56     3.24 - 3.50   3.81 - 4.28   0.55 - 0.82  1.26
+   region              93     3.82 - 4.29   4.18 - 4.90   0.24 - 0.68  0.27
+   clock gate          278    3.42 - 4.29   3.71 - 5.02   0.29 - 0.76  0.27
+   leaf                507    4.18 - 4.91   4.39 - 5.48   0.21 - 0.58  0.54
+   ==================  =====  ============  ============  ===========  ==========
+
+The last level of the tree builder's top drives 15 to 23 branch buffers
+each, 0.68 pF with 1.0 to 1.25 ns of slew, so the branch inputs spread by
+0.26 ns. Every planned level then adds the spread of its own loads: a
+branch buffer with two regions takes 0.55 ns, one with eleven 0.82 ns, and a leaf
+cut off at the edge of a cluster, with one or two registers, is the
+earliest of all. The early registers of the port check (``pix_word`` of
+the pixel input) sit below such a light branch.
+
+7.2 Trim and moves
+------------------
+
+Specification Section 8.1 gives the trim: each branch, region and leaf
+driver takes the slowest clock buffer of no greater width that keeps its
+registers behind the tree's latest arrival, on the parasitics of the
+routed tree at the slow corner, in every round of the ECO stage; a light
+branch's ``clkbuf_16`` may become a ``clkdlybuf4s*`` delay buffer. In the
+first round, registers still more than 0.42 ns before the mean move to a
+later leaf within 60 um, and drivers left without loads go
+(``flow/clock_trim.tcl``). Table 7.2 gives the stage's own lines of run
+``release5``.
+
+.. table:: Table 7.2 Trim in run release5 (stage figures, slow corner, derated)
+
+   ========================  ====================  ====================
+   step                      clk                   aclk
+   ========================  ====================  ====================
+   routed tree               4.480 to 5.606 ns     3.962 to 4.996 ns
+   after the trim, round 1   4.550 to 5.539 ns     4.099 to 4.936 ns
+   registers moved           31 (27 drivers gone)  0
+   rerouted, round 2         4.503 to 5.664 ns     4.091 to 4.941 ns
+   after the trim, round 2   4.665 to 5.639 ns     4.091 to 4.934 ns
+   ========================  ====================  ====================
+
+On the final layout the project's clock report gave 0.988 ns on ``clk``
+and 0.839 ns on ``aclk`` at ss (maximum RC), against 1.171 and 1.108 ns
+for ``release4`` read the same way, and 0.418 and 0.293 ns at ff. Sign-off
+put the port registers at 0.284 ns from the mean (0.604 ns in
+``release4``). The trim can only delay the early registers, and the reroute
+of every clock net moves each leaf again by up to 0.1 ns, so the 250 ps
+target is not reached.
+
+The moves failed the clock-pin slew at tt in ``release5``: leaves that the
+trim had made ``clkbuf_1`` or ``clkbuf_2`` took up to four moved registers
+on wire that their extracted parasitics did not yet hold, and 21 register
+clock pins reached up to 196 ps against 150 ps. A leaf may now take
+registers only if it had ``clkbuf_4`` or more before the trim, and gets that
+cell back; leaves that drive register pins keep 0.19 ns at the slow corner
+(0.21 before).

@@ -295,3 +295,81 @@ than 10 um from the pin. The antenna passes of round 1 left 554, 97, 21 and
 0. Round 1 took 2,077 s and round 2 800 s, at 8 threads. The stage counted
 all 2,173 clock nets as rerouted in both rounds, so the unchanged clock nets
 are still not held.
+
+7. Extraction corners, scan enables and the clock trim
+=======================================================
+
+7.1 Cause of the slew misses of release4
+----------------------------------------
+
+The ECO stage of ``release4`` extracted its routed database once, with the
+platform's pattern rules, and read the same parasitics at both corners.
+Sign-off extracts the slow corner with the kit's maximum rules. On the same
+layout of ``release4`` the worst pin read as follows (slow corner, max
+slew)::
+
+    ECO extraction (pattern rules)     place8907/A slew 1.421266
+    sign-off extraction (max rules)    place8907/A slew 1.517849
+
+So the stage saw no miss where sign-off saw six. The stage now extracts each
+corner with the kit's rules of its own RC corner (maximum at slow, minimum
+at fast), reads them with ``read_spef -corner``, and gives every pin within
+10% of the 1.5 ns limit on the extracted wires a strong buffer at its
+driver. On the router's database the new extraction reads setup -0.314 ns
+and 1,493 slew pins at the slow corner where the old one read +0.011 ns
+and 1,103 (``release5/eco_rounds.txt``, first lines). The project's own
+clock and SRAM pin reports (``make check-final``) now read the routed
+database extracted at each RC corner as well (``scripts/extract_corner.tcl``).
+
+7.2 Scan enable pins
+--------------------
+
+With the maximum rules, the paths from ``scan_en`` into the scan enable
+pins (SCE) of the clock gates and scan flops missed setup by up to
+0.377 ns, and ``repair_timing`` stopped twice on the held scan enable net::
+
+    0* | ... | -0.377 | ... | u_lane_gate/u_gate_region48/SCE
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net net12313
+
+    0* | ... | -0.327 | ... | g_lane\[6\].u_lane/u_left/g_tap\[0\].sample_q\[3\]$_DFF_P_/SCE
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net net12313
+
+Sign-off holds ``scan_en`` at 0 in the function mode and at 1 in the shift
+mode, so no path that it times ends at an SCE pin. The flow leaves
+``scan_en`` free only so that the shift paths get hold repair at the SD
+pins. The stage now sets a false path to the 9,306 SCE pins for its two
+``repair_timing`` calls and removes it after them; its setup column counts
+those paths again, which is why it reads -0.56 ns at the slow corner while
+sign-off reads +1.36 ns.
+
+7.3 Clock nets rerouted
+-----------------------
+
+The stage counts every clock net as rerouted in each round (2,146 of 2,146
+in ``release5``). The cause is the detailed router itself: each of its runs
+in the stage reads a guide for every net and assigns tracks to the whole
+design, not to the edited nets only::
+
+    [INFO DRT-0157] Number of guides:     654223
+    [INFO DRT-0184] Done with 312372 vertical wires in 8 frboxes and 192980 horizontal wires in 6 frboxes.
+
+So no setting of the stage keeps an unchanged clock net as routed. Holding
+them would need their wires made special in a session of its own and the
+edited nets' wiring spliced back into the database; that is not built, and
+the item stays open.
+
+7.4 Run release5
+----------------
+
+Run ``release5`` took the route of ``release4`` through the new stage
+(commit ``608eefe``). Its first three starts stopped: on STA-0116 (the
+trim named a Liberty cell that both corners' libraries hold) and twice on
+ODB-0373 (Section 7.2). The fourth ran two rounds in 3,554 s
+(``release5/eco_rounds.txt``) and ended with no slew, capacitance or fanout
+miss at either corner and no antenna violation, with 6,584 diodes. Sign-off
+(``release5/signoff_summary.txt``) passed the electrical check (0 pins over
+1.5 ns at ss, worst 0.111 ns at an SRAM address pin), the port registers
+(0.284 ns from the mean) and setup (+1.358 ns) and hold (+0.032 ns at ff),
+and failed the clock-pin slew at tt: 21 register clock pins over 150 ps,
+worst 196 ps, all on three leaves that had taken moved registers after the
+trim had made them smaller (Section 7 of ``clock_tree.rst``).
