@@ -512,6 +512,24 @@ stays near that of the stock tree. On global-route parasitics its trial
 reroutes every clock net, and the trunk count rose from 2,549 on the
 router's database to 3,093 after it.
 
+8.3 Run release5
+----------------
+
+Run ``release5`` brought the layout of ``release4`` forward from its
+router's database (the same digests up to routing) through the ECO stage
+of commit ``608eefe``: extraction at each RC corner, the scan enable pins
+out of the repairs, and the level trim of both clock trees with the moves
+of early registers. Its first three ECO starts stopped (STA-0116, then
+ODB-0373 twice), described in ``eco_repair.rst``, Section 7. The fourth
+reached GDS, and its sign-off (``release5/signoff_summary.txt``) failed only
+the clock-pin slew at tt (21 register clock pins over 150 ps, worst 196 ps)
+and two pending rows that it no longer needed (slew at ss and port
+registers, which passed). The own checks gave a clock skew of 0.988 ns on
+``clk`` and 0.839 ns on ``aclk`` at ss, 2 of 24 SRAM address pins over
+0.1 ns (worst 0.111 ns), 3,608 trunk shapes below met3, and passed
+utilization (48.9%), scan shift and the four-state reset run. The figures
+are in Table 8.3 beside those of the release run.
+
 9. Run table
 ============
 

@@ -373,3 +373,38 @@ miss at either corner and no antenna violation, with 6,584 diodes. Sign-off
 and failed the clock-pin slew at tt: 21 register clock pins over 150 ps,
 worst 196 ps, all on three leaves that had taken moved registers after the
 trim had made them smaller (Section 7 of ``clock_tree.rst``).
+
+7.5 Run release6
+----------------
+
+Run ``release6`` took the same router's database through the stage of
+commit ``885574a``, in which a leaf that takes moved registers gets back its
+cell from before the trim. Table 7.1 gives the stage's own lines
+(``release6/eco_rounds.txt``): pins over the Liberty limits of the flow on
+its own extraction at each RC corner, with the SRAM address and mask pins
+counted apart against the 0.1 ns of the flow's Liberty copy. The setup
+column includes the scan enable paths that sign-off does not time
+(Section 7.2).
+
+.. table:: Table 7.1 ECO rounds of run release6
+
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   step         corner  setup (ns)  hold (ns)  slew   cap  fanout  SRAM
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   before       ss      -0.314      +0.161     1,493  84   1       111
+   before       ff      +4.347      +0.006     0      2    1       54
+   repaired 1   ss      -0.377      +0.217     0      0    0       1
+   repaired 1   ff      +4.366      +0.051     0      0    0       0
+   routed 1     ss      -0.324      +0.171     24     0    0       2
+   routed 1     ff      +4.308      -0.001     0      0    0       0
+   routed 2     ss      -0.390      +0.203     0      1    0       2
+   routed 2     ff      +4.317      +0.049     0      0    0       0
+   routed 3     ss      -0.395      +0.207     0      0    0       2
+   routed 3     ff      +4.316      +0.047     0      0    0       0
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+
+The trim made 699 drivers smaller in round 1 and 21 and 5 in the next two;
+30 registers moved, 26 drivers that were left without loads went, and six
+leaves that took registers got their cells back. The three rounds took
+2,672, 1,358 and 1,278 s at 8 threads, and ended with 6,514 diodes and no
+antenna violation. Every round still rerouted all 2,147 clock nets.
