@@ -595,9 +595,11 @@ with the core at 10.12, 10.88 to 2,587.04, 1,727.2 um (2,576.92 x 1,716.32
 um, 1.501:1). After freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
-Release 1.0 of the block is commit ``7deb5c7``, built and checked by run
-``release4``. It is not signed off, and its open items stand with their
-figures in the README and in the pending list of the sign-off configuration.
+Release 1.0 of the block was commit ``7deb5c7``, built and checked by run
+``release4``, and not signed off. Release 1.1 is commit ``9729373``, built
+and checked by run ``release6``. It is signed off (SIGNOFF PASS). Its open items stand with
+their figures in the README and in the pending list of the sign-off
+configuration.
 
 The channels follow from the macro rows, as listed in Table 7.1. The
 heights of S and B and the widths of the west margin and the gaps are

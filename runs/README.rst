@@ -372,8 +372,8 @@ gates and 10 at the ``aclk`` root. Its figures are given in Table 7.1.
    aclk, free registers                205  3.82 to 4.15        6.09 to 6.41
    aclk, register byte gates         1,007  3.44 to 4.12        5.70 to 6.38
    all registers                     9,229  3.44 to 6.32        5.70 to 6.41
-   worst setup slack (func)              \-  \-                  +2.156
-   hold buffers after the tree           \-  3,027               1,676
+   worst setup slack (func)             \-   \-                  +2.156
+   hold buffers after the tree          \-   3,027               1,676
    ================================  =====  ==================  ==================
 
 The spread over all registers fell from 2.88 ns to 0.71 ns, and the hold
@@ -415,7 +415,7 @@ figures are given in Table 8.1.
    port registers from the mean         0.608 ns (limit 0.5)  0.421 ns
    clock skew (sign-off figure)         1.465 ns              1.084 ns
    clock-pin slew at tt                 299 ps (12 pins)      283 ps (12 pins)
-   slew misses / capacitance misses     2,238 / 107 (trial2r) 19 / 2
+   slew misses / capacitance misses     2,238/107 (trial2r)   19 / 2
    antenna nets                         1                     1
    router violations, DRC, LVS          0, clean, clean       0, clean, clean
    power, IR drop                       119.6 mW, 0.34%       120.3 mW, 0.34%
@@ -530,6 +530,46 @@ registers, which passed). The own checks gave a clock skew of 0.988 ns on
 utilization (48.9%), scan shift and the four-state reset run. The figures
 are in Table 8.3 beside those of the release run.
 
+8.4 Run release6, release 1.1
+-----------------------------
+
+Run ``release6`` was ``make signoff SIGNOFF_ARGS=--record`` on the
+checkout of ``release5``, brought forward to commit ``9729373``; the stages
+up to routing kept their digests, and the ECO stage and all later stages
+ran at ``9729373``, whose flow files equal those of ``885574a``. It is the
+release run of release 1.1. The ECO stage ran three rounds
+(``eco_repair.rst``, Section 7.5). Its sign-off results are in
+``release6/signoff_summary.txt``: SIGNOFF PASS, 29 checks passed and none failed or pending, with setup +1.223 ns at ss, hold +0.048 ns at ff, the port registers 0.395 ns from the mean, clock-pin slew 133 ps at tt and no electrical miss. The own checks gave a
+clock skew of 0.973 ns on ``clk`` and 0.976 ns on ``aclk`` at ss, 2 of 24
+SRAM address pins over 0.1 ns (worst 0.111 ns), 3,609 trunk shapes below
+met3, 0 shapes on reserved tracks and 0 cells missing their padding, and
+passed utilization (48.9%), scan shift and the four-state reset run.
+
+.. table:: Table 8.3 Release4, release5 and release6 at the slow corner unless noted
+
+   ==================================  ===================  ===================  ===================
+   figure                              release4 (7deb5c7)   release5 (608eefe)   release6 (9729373)
+   ==================================  ===================  ===================  ===================
+   setup slack, worst mode and corner  +1.083 ns            +1.358 ns            +1.223 ns
+   hold slack, ff                      +0.061 ns            +0.032 ns            +0.048 ns
+   port registers from the mean        0.604 ns (over 0.5)  0.284 ns             0.395 ns
+   clock-pin slew at tt                138 ps (0 pins)      196 ps (21 pins)     133 ps (0 pins)
+   clock skew, own report, clk / aclk  1.171 / 1.108 ns     0.988 / 0.839 ns     0.973 / 0.976 ns
+   clock skew at ff, clk / aclk        0.427 / 0.446 ns     0.418 / 0.293 ns     0.361 / 0.363 ns
+   slew / capacitance misses at ss     6 / 0                0 / 0                0 / 0
+   SRAM address and mask pins, worst   0.106 ns (1 of 24)   0.111 ns (2 of 24)   0.111 ns (2 of 24)
+   antenna nets, diodes                0, 2,668             0, 6,584             0, 6,514
+   router violations, DRC, LVS         0, clean, clean      0, clean, clean      0, clean, clean
+   power, IR drop                      110.4 mW, 0.33%      108.9 mW, 0.33%      109.1 mW, 0.33%
+   placed cells, utilization           93,539, 50.4%        \-, 48.9% (own)      86,910, 48.9% (own)
+   trunk shapes below met3             3,093                3,608                3,609
+   sign-off                            FAIL (3 checks)      FAIL (2 checks)      PASS
+   ==================================  ===================  ===================  ===================
+
+The figures of ``release4`` for the clock skew are read from its final
+layout with the maximum rules at ss, as the own report now reads every run;
+with the platform's pattern rules it had read 1.171 and 0.999 ns.
+
 9. Run table
 ============
 
@@ -550,6 +590,8 @@ slack at the fast corner where the flow reported it.
    final     2     GDS, sign-off      +0.111      0          +0.016      46        0      2,221,873
    release3  2     GDS, sign-off      +0.986      0          +0.006      0         0      2,216,893
    release4  2     GDS, sign-off      +1.083      0          +0.061      0         0      2,185,971
+   release5  2     GDS, sign-off      +1.358      0          +0.032      0         0      \-
+   release6  2     GDS, sign-off      +1.223      0          +0.048      0         0      \-
    ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
 
 The area is that of the cells and macros, as the flow reports it after the

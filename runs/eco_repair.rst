@@ -163,14 +163,14 @@ placement estimates for the edited nets.
 
 .. table:: Table 4.1 Flow figures of the first round, eco2
 
-   ===============  ======  =========  =========  =====  ====  ======  ====
-   stage            corner  setup (ns) hold (ns)  slew   cap   fanout  SRAM
-   ===============  ======  =========  =========  =====  ====  ======  ====
-   before           slow    +0.357     +0.078     1,250  63    13      103
-   before           fast    +4.009     -0.010     0      12    13      49
-   after repair     slow    +0.327     +0.234     0      0     0       0
-   after repair     fast    +4.223     +0.051     0      0     0       0
-   ===============  ======  =========  =========  =====  ====  ======  ====
+   ===============  ======  ==========  =========  =====  ====  ======  ====
+   stage            corner  setup (ns)  hold (ns)  slew   cap   fanout  SRAM
+   ===============  ======  ==========  =========  =====  ====  ======  ====
+   before           slow    +0.357      +0.078     1,250  63    13      103
+   before           fast    +4.009      -0.010     0      12    13      49
+   after repair     slow    +0.327      +0.234     0      0     0       0
+   after repair     fast    +4.223      +0.051     0      0     0       0
+   ===============  ======  ==========  =========  =====  ====  ======  ====
 
 In the first round of ``eco2``, 9,630 of the 11,435 diodes came off and
 411 SRAM inputs got a driver of their own (60 kept theirs).

@@ -8,53 +8,54 @@ by more than the threshold of its region. The block is one flat sky130hd
 level, `crowberry_acc`, with eight `sky130_sram_1kbyte_1rw1r_32x256_8`
 macros, built for 75 MHz at ss, 1.60 V, 100 C.
 
-![Routed block, run release4](runs/release4_layout.png)
+![Routed block, run release6](runs/release6_layout.png)
 
-The picture shows the routed block of run `release4`, the release run of
-release 1.0 (commit `7deb5c7`, `TAPS` = 2): the stage 1 banks and region
+The picture shows the routed block of run `release6`, the release run of
+release 1.1 (commit `9729373`, `TAPS` = 2): the stage 1 banks and region
 table B in the south row, the stage 2 banks and region table A in the north
 row, the datapath in the channel between them, and the pins by edge. The
-clock tree over the floorplan is in `runs/release4_clock_tree.png`. The RTL
+clock tree over the floorplan is in `runs/release6_clock_tree.png`. The RTL
 was frozen at commit `e42fc39` and the outline is fixed at 2,597.21 x
 1,738.225 um.
 
-**Release 1.0 is commit `7deb5c7`. It is not signed off.** Its `make signoff`
-gives SIGNOFF FAIL on two sign-off items and three of the project's own
-checks, each listed below and in `signoff/pending`.
+**Release 1.1 is commit `9729373`, built by run `release6`. Its `make signoff` gives SIGNOFF PASS** (29 checks passed, none failed or pending). Three of the project's own checks still miss their targets (clock skew, clock trunk layers, SRAM address pin slew); each is listed below and in `signoff/pending`, with its three attempts where they were made.
 
 ## Targets and results
 
 The targets are those of the specification. Every figure comes from run
-`release4`: `make signoff SIGNOFF_ARGS=--record` on a clean checkout, started
-at commit `54f52e5` and brought forward to `7deb5c7` as the clock tree and
-ECO stages were merged and mended. Each stage is redone when the digest of
-its inputs changes, so the kept stages are those that `7deb5c7` builds. The
-sign-off record is `runs/signoff.csv`, the summary `runs/release4/signoff_summary.txt`.
+`release6`: `make signoff SIGNOFF_ARGS=--record` on the checkout of run
+`release4`, brought forward to commit `9729373`. Each stage is redone when
+the digest of its inputs changes; the stages up to routing kept the
+digests that `9729373` gives (its synthesis, floorplan, placement, clock
+tree and route are those of `release4`), and the ECO stage and all later
+stages ran at `9729373` (its flow files equal those of `885574a`). The
+sign-off record is `runs/signoff.csv`, the summary
+`runs/release6/signoff_summary.txt`.
 
-| target | limit | result, run `release4` at `7deb5c7` |
+| target | limit | result, run `release6` at `9729373` |
 |---|---|---|
 | throughput | 600 Mpixel/s at least | 600.02 Mpixel/s |
 | latency | D + 10 cycles at most | D + 10 on every lane, every run |
 | bench runs | all pass | 10 of 10, on the RTL and both netlists (gate simulation) |
 | coverage | 90% of lines and branches | 99.4% lines, 99.0% branches |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 |
-| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +1.083 ns worst, every mode and corner |
-| hold | 50 ps uncertainty, every corner | +0.061 ns worst (ff) |
-| port registers | within 0.5 ns of the mean arrival | 3 of 218 `clk` port registers at 0.604 ns, ss (open) |
-| clock-pin slew | 150 ps at tt | 138 ps worst, 0 pins over |
-| clock skew | 250 ps at ss (own clock report) | 1.171 ns `clk`, 0.999 ns `aclk` (open) |
-| electrical | Liberty and SDC limits | 6 slew pins over 1.5 ns at ss, worst 1.518 ns; no capacitance or fanout miss (open) |
-| SRAM address and mask pin slew | 0.1 ns (own report) | 1 of 24 pins at 0.106 ns at ss, all under at tt and ff (open) |
-| antennas | clean | clean |
+| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +1.223 ns worst, every mode and corner |
+| hold | 50 ps uncertainty, every corner | +0.048 ns worst (ff) |
+| port registers | within 0.5 ns of the mean arrival | 0.395 ns `clk` (218 registers), 0.348 ns `aclk` (limit 0.8 ns), ss |
+| clock-pin slew | 150 ps at tt | 133 ps worst, 0 pins over |
+| clock skew | 250 ps at ss (own clock report) | 0.973 ns `clk`, 0.976 ns `aclk` at ss, maximum RC; 0.361 / 0.363 ns at ff (open) |
+| electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner and mode |
+| SRAM address and mask pin slew | 0.1 ns (own report) | 2 of 24 pins over at ss, worst 0.111 ns; all under at tt and ff (open) |
+| antennas | clean | clean, 6,514 diodes |
 | RTL against netlist | equal | pass, and equivalence of the final and synthesized netlists |
 | routing | DRC clean | 0 router violations, kit DRC clean, LVS clean |
-| static IR drop | 3% per rail | 0.33% at 110.4 mW |
-| utilization | 46% at the start | 46% at floorplan; 49.0% of the core with macros (own count), 50.4% with taps (sign-off) |
+| static IR drop | 3% per rail | 0.33% at 109.1 mW |
+| utilization | 46% at the start | 46% at floorplan; 48.9% of the core with macros (own count) |
 | outline | 1.5:1, long west to east | 2,597.21 x 1,738.225 um die, fixed |
-| size | 76,000 cells planned, 1.5 times at most | 79,193 synthesized, 93,539 placed |
-| reserved tracks | 0 block shapes on them | 0, 414,168 um interrupted by the macros over 1,040 spans |
+| size | 76,000 cells planned, 1.5 times at most | 79,201 synthesized (77,349 counted by sign-off, buffers and ties aside), 86,910 placed |
+| reserved tracks | 0 block shapes on them | 0 |
 | padding | 0 cells missing it | 0 |
-| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 3,093 (open) |
+| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 3,609 (open) |
 | scan | every chain flushes | 9 chains, 9,028 flops, pass |
 | four-state reset run | no unknown control output | pass |
 
@@ -66,32 +67,37 @@ the full RTL at `TAPS` = 2 (frozen at `e42fc39`), the testbench with
 coverage and mutants in CI, the constraints of both modes, the flow to GDS
 with the planned clock tree (trunks from the south and north edges, leaf
 drivers, clock gates cloned per region, a buffer chain at each SRAM clock
-pin), the reserved-track keep-outs, padding and an ECO stage that repairs
-in rounds until its own extraction shows no miss, and the hand-off views
-(`make views`) with the generated pin order and integration notes. Run
-`release4` meets setup and hold at every corner in both modes, routes with
-no violation, and passes DRC, LVS, IR drop, antennas, the RTL check,
-equivalence, gate simulation, crossings, structure and clock-pin slew.
+pin), the reserved-track keep-outs, padding, and an ECO stage that extracts
+each RC corner as sign-off does, trims the clock trees by cell size on the
+routed wires, moves early registers to later leaves, and repairs in rounds
+until its extraction shows no miss, and the hand-off views (`make views`)
+with the generated pin order and integration notes. Run `release6` passes the whole sign-off: setup and hold at every corner in both modes, clock-pin slew, the port registers, electrical limits, DRC, LVS, IR drop, antennas, the RTL check, equivalence, gate simulation, crossings and structure.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Six pins at ss are over the 1.5 ns slew limit by up to 18 ps. The ECO's
-  own extraction saw none after its second round, so its repair keeps too
-  little margin against sign-off's parasitics.
-- Three `clk` port registers of the pixel input arrive 0.604 ns before the
-  mean, against 0.5 ns.
-- Clock skew is 1.17 ns on `clk` and 1.00 ns on `aclk` at ss, against the
-  specification's 250 ps. The planned tree gave 0.49 ns and 0.28 ns on
-  global-route parasitics in its trial, and the routed tree spreads again.
-- 3,093 clock trunk shapes lie below met3 beyond pin access. Three attempts
+
+- Clock skew is 0.973 ns on `clk` and 0.976 ns on `aclk` at ss, against
+  the specification's 250 ps. Three attempts missed: the stock tree with
+  delay chains (run `final`), the planned tree (run `release4`, 1.171 and
+  1.108 ns read the same way) and the planned tree with the level trim and
+  register moves on the routed tree (run `release6`). The tree builder's
+  top feeds the branch buffers at 1.0 to 1.25 ns of slew, the trim can only
+  delay early registers, and the ECO reroutes every clock net after it
+  (`runs/clock_tree.rst`, Section 7). Listed with this figure.
+- 3,609 clock trunk shapes lie below met3 beyond pin access. Three attempts
   missed: the global router's clock layer range, the guide rewrite (with
   its met2 level fixed), and the trunk routed alone and held as special
   nets, where the router removed the held wires (`runs/trunk_routing.rst`).
-  The target stays listed with this figure.
-- One SRAM address pin is at 0.106 ns at ss against the 0.1 ns project
-  figure.
+  The ECO's detailed route rebuilds every net from its guide, so it also
+  reroutes every clock net (`runs/eco_repair.rst`, Section 7.3). Listed
+  with this figure.
+- Two SRAM address pins are at 0.111 and 0.1001 ns at ss against the
+  0.1 ns project figure.
 
-The run records are in `runs/README.rst`, with one record for each closure
+Run `release5`, the first through the new ECO stage, failed the clock-pin
+slew at tt (21 pins, worst 196 ps) because moved registers landed on leaves
+that the trim had made small; `release6` carries the fix. The run records
+are in `runs/README.rst` (Section 8), with one record for each closure
 class in `runs/clock_tree.rst`, `runs/trunk_routing.rst` and
 `runs/eco_repair.rst`, and the views in `runs/final/views.rst`.
 
