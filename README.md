@@ -91,7 +91,7 @@ Open, each in `signoff/pending` with its figure and cause:
   The ECO's detailed route rebuilds every net from its guide, so it also
   reroutes every clock net (`runs/eco_repair.rst`, Section 7.3). Listed
   with this figure.
-- Two SRAM address pins are at 0.111 and 0.1001 ns at ss against the
+- Two SRAM address pins are at 0.111 and 0.101 ns at ss against the
   0.1 ns project figure.
 
 Run `release5`, the first through the new ECO stage, failed the clock-pin
