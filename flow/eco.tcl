@@ -154,6 +154,44 @@ proc driver_gap { driver load } {
 }
 
 # Master, location, orientation and pin connections of every placed cell
+# Input pin of an SRAM address or mask driver
+proc sram_driver_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Address and mask drivers (not tie cells) whose input slew at the slow
+# corner exceeds pre_slew_limit
+proc slow_sram_drivers { } {
+  set slow {}
+  set worst 0.0
+  foreach inst $::sram_cells {
+    if { [[$inst getMaster] getName] ne $::sram_driver } {
+      continue
+    }
+    set input [sram_driver_input $inst]
+    if { $input == "NULL" } {
+      fail 9626 "SRAM driver [$inst getName] has no connected input"
+    }
+    set pin [sta::find_pin [$inst getName]/[[$input getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if { ![string is double -strict $slew] || $slew < 0 || $slew > 1e3 } {
+      fail 9627 "no slew at the input of SRAM driver [$inst getName]"
+    }
+    set worst [expr { max($worst, $slew) }]
+    if { $slew > $::pre_slew_limit } {
+      lappend slow $inst
+    }
+  }
+  utl::info FLW 9628 [format "SRAM drivers: %d fed over %.2f ns, worst input slew %.3f ns" \
+    [llength $slow] $::pre_slew_limit $worst]
+  return $slow
+}
+
 proc snapshot { } {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -451,6 +489,13 @@ set sram_buses    {addr0 addr1 wmask0}
 set sram_driver   sky130_fd_sc_hd__buf_4
 set data_driver   sky130_fd_sc_hd__buf_2
 set driver_reach  10.0
+# An address or mask driver whose own input is slower than this at the
+# slow corner gets a driver of the same cell beside it (ns). The input
+# slew carries into the pin: in run release6 the two address pins over
+# 0.1 ns had buf_4 drivers fed at 1.08 and 0.58 ns by a scan flop's Q on
+# a 460 um net, while every driver fed below 0.14 ns left its pin at
+# 0.094 ns or less.
+set pre_slew_limit 0.20
 
 set srams {}
 set sram_pins {}
@@ -585,6 +630,8 @@ set scan_mode   [get_ports scan_mode]
 
 set sram_nets  {}
 set sram_cells {}
+set pre_nets   {}
+set pre_cells  {}
 set misses 0
 for { set round 1 } { $round <= $max_rounds } { incr round } {
   set round_start [clock seconds]
@@ -798,10 +845,10 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
 
   # SRAM driver nets stay out of repair_design, which would otherwise
   # chase the 0.1 ns limit of the pins with new buffers every round.
-  foreach net $sram_nets {
+  foreach net [concat $sram_nets $pre_nets] {
     $net setDoNotTouch 1
   }
-  foreach inst $sram_cells {
+  foreach inst [concat $sram_cells $pre_cells] {
     $inst setDoNotTouch 1
   }
 
@@ -919,13 +966,33 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
     $net setDoNotTouch 0
   }
   hold_clock_tree 0
-  foreach net $sram_nets {
+  foreach net [concat $sram_nets $pre_nets] {
     $net setDoNotTouch 0
   }
-  foreach inst $sram_cells {
+  foreach inst [concat $sram_cells $pre_cells] {
     $inst setDoNotTouch 0
   }
   unset_dont_use $registers
+
+  # Address and mask drivers fed too slowly get a driver before them, on
+  # this round's parasitics (extracted, or estimated for changed nets).
+  set added 0
+  foreach inst [slow_sram_drivers] {
+    set input [sram_driver_input $inst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $sram_driver -load_pins [sta::find_pin [$inst getName]/[[$input getMTerm] getName]] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name sram_pre_driver -net_name sram_pre_net
+    set pre_net [$input getNet]
+    lappend pre_nets $pre_net
+    foreach iterm [$pre_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend pre_cells [$iterm getInst]
+      }
+    }
+    incr added
+  }
+  utl::info FLW 9625 "round $round: $added SRAM drivers fed over $pre_slew_limit ns got a driver before them ([llength $pre_cells] in all)"
 
   report_figures repaired$round
 
@@ -1007,7 +1074,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   set misses [report_figures routed$round]
   utl::info FLW 9598 [format "round %d: %d slew, capacitance and fanout misses, %d s" \
     $round $misses [expr { [clock seconds] - $round_start }]]
-  if { $misses == 0 } {
+  if { $misses == 0 && [llength [slow_sram_drivers]] == 0 } {
     break
   }
 }
