@@ -187,7 +187,7 @@ proc slow_sram_drivers { } {
       lappend slow $inst
     }
   }
-  utl::info FLW 9628 [format "SRAM drivers: %d fed over %.2f ns, worst input slew %.3f ns" \
+  utl::info FLW 9634 [format "SRAM drivers: %d fed over %.2f ns, worst input slew %.3f ns" \
     [llength $slow] $::pre_slew_limit $worst]
   return $slow
 }
@@ -892,10 +892,23 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
         continue
       }
       set pin [sta::find_pin $name]
-      if { $pin eq "NULL" || [$pin is_top_level_port] } {
+      if { $pin eq "NULL" } {
         continue
       }
-      set net [$pin net]
+      if { [$pin is_top_level_port] } {
+        # An output port's net is found through its terminal (the timing
+        # pin of a port has none). Its driver gets the strong buffer like
+        # any other: in run release7, flag_data[6] stood at 1.51 ns on
+        # 0.28 pF of extracted wire and failed sign-off's slew check.
+        # Input ports take the constraints' driver and stay.
+        set bterm [$block findBTerm $name]
+        if { $bterm == "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] == "NULL" } {
+          continue
+        }
+        set net [sta::find_net [[$bterm getNet] getName]]
+      } else {
+        set net [$pin net]
+      }
       if { $net eq "NULL" } {
         continue
       }
@@ -992,7 +1005,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
     }
     incr added
   }
-  utl::info FLW 9625 "round $round: $added SRAM drivers fed over $pre_slew_limit ns got a driver before them ([llength $pre_cells] in all)"
+  utl::info FLW 9633 "round $round: $added SRAM drivers fed over $pre_slew_limit ns got a driver before them ([llength $pre_cells] in all)"
 
   report_figures repaired$round
 
