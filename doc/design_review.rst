@@ -31,12 +31,12 @@ specification and the test or run that covers it.
      - L0 counted pin to pin with every register listed (specification Table 6.2), L0 = 10, and D = floor(P + 1/2).
      - Bench run ``pitch``: latency on every lane at P = 8, 8.5, 64, 120.5 and 121 with thetaR near +2, and the workload's ``FIGURE latency_over_pitch_cycles``.
    * - R2
-     - Compliance report of run ``release6`` (commit ``9729373``, release 1.1), with its failing case on a trunk net moved to met2: 3,609 trunk shapes below met3 beyond 2 um of a pin remain after three attempts, and the ECO's detailed route rebuilds every net from its guide, so the finding stays open.
+     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after three attempts, and the ECO's detailed route rebuilds every net from its guide, so the finding stays open.
      - high
      - A net into a clock gate's CLK is trunk. Only nets that drive register or macro clock pins alone are leaves.
      - Compliance report on the routed database, with its failing run on a trunk net moved to met2.
    * - R3
-     - Run ``release6``: 0 block shapes on reserved tracks, detailed route and ECO with 0 violations; the interrupted spans are listed in the integration notes. Face extensions are 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``.
+     - Run ``release8``: 0 block shapes on reserved tracks, detailed route and ECO with 0 violations; the interrupted spans are listed in the integration notes. Face extensions are 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``.
      - high
      - Interruption over each macro, extended at most 1 um at a pin face. Each macro at the offset with the fewest hits. The interrupted length is reported.
      - Compliance report with the interrupted length, a clean detailed route, and the list of spans in the integration notes.
@@ -66,12 +66,12 @@ specification and the test or run that covers it.
      - Two offsets per lane, thetaR and thetaL, with a shared curvature and their own start values.
      - Bench run ``phase``: a pitch slope without a defect gives no flag. The model covers the slope.
    * - R9
-     - No RSZ-0090 in run ``release6``. Each SRAM input has a driver of its own, kept out of the repairs. The address and mask pins are at most 0.111 ns at ss (2 of 24 over the 0.1 ns project figure) and 0.066 ns at tt. Sign-off holds them to the design limit of 1.5 ns, because the SDC cannot limit a pin; its electrical check passes at every corner.
+     - No RSZ-0090 in run ``release8``. Each SRAM input has a driver of its own, kept out of the repairs, and an address or mask driver fed slower than 0.20 ns at ss gets a second driver before it (4 in ``release8``). The address and mask pins are at most 0.093 ns at ss, 0.054 ns at tt and 0.039 ns at ff (0 of 24 over the 0.1 ns project figure; 2 over, worst 0.111 ns, in ``release6``). Sign-off holds them to the design limit of 1.5 ns, because the SDC cannot limit a pin; its electrical check passes at every corner.
      - high
      - 0.1 ns in the SDC, pins listed as macro pins, a run-time Liberty copy without the limit, and a driver within 10 um of each pin.
      - Flow log without RSZ-0090, and the electrical check clean at every corner.
    * - R10
-     - Run ``release6`` meets setup at ss (+1.223 ns worst) and hold at every corner (+0.048 ns at ff) after extraction, macro pin paths included.
+     - Run ``release8`` meets setup at ss (+1.229 ns worst) and hold at every corner (+0.039 ns at ff) after extraction, macro pin paths included.
      - medium
      - Face-by-face pin table, local address and control registers per macro, and a capture register at table B's dout0.
      - Placed timing of every macro pin path at ss, and the CI floorplan check of pin faces.
@@ -96,7 +96,7 @@ specification and the test or run that covers it.
      - The swap happens only at the line start that copies the settings, table writes get SLVERR while an apply is pending, and each access keeps the macro selected when it was accepted.
      - Bench runs ``apply_race`` and ``regions``: a table write while pending gets SLVERR.
    * - C5
-     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``release6`` passes in both modes at every corner.
+     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``release8`` passes in both modes at every corner.
      - medium
      - 0.15 ns of port skew is added to the inter-clock uncertainty in both directions, and the integration notes state the limit.
      - Sign-off timing in both modes at both corners.

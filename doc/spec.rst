@@ -596,8 +596,10 @@ um, 1.501:1). After freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
 Release 1.0 of the block was commit ``7deb5c7``, built and checked by run
-``release4``, and not signed off. Release 1.1 is commit ``9729373``, built
-and checked by run ``release6``. It is signed off (SIGNOFF PASS). Its open items stand with
+``release4``, and not signed off. Release 1.1 was commit ``9729373``, built
+and checked by run ``release6`` and signed off. Release 1.2 is commit
+``38eddcf``, built and checked by run ``release8``. It is signed off
+(SIGNOFF PASS). Its open items stand with
 their figures in the README and in the pending list of the sign-off
 configuration.
 
@@ -998,7 +1000,9 @@ The macro address and mask pins carry a 0.04 ns slew limit in the SRAM's
 Liberty that no cell meets (buf_12 gives about 42 ps at the bare pin at ss).
 OpenSTA takes no slew limit on a pin from the constraints, so the flow's
 run-time copy of the Liberty carries 0.1 ns on those pins in its place, and a
-driver stands within 10 um of each of them. Sign-off and the constraints hold
+driver stands within 10 um of each of them. The slew at such a driver's
+input carries into the pin, so a driver fed slower than 0.20 ns at ss gets a
+second driver of the same cell beside it. Sign-off and the constraints hold
 them to the design limit of 1.5 ns, and the slew at each of the 24 pins
 against 0.1 ns is reported as a project figure.
 

@@ -570,6 +570,67 @@ The figures of ``release4`` for the clock skew are read from its final
 layout with the maximum rules at ss, as the own report now reads every run;
 with the platform's pattern rules it had read 1.171 and 0.999 ns.
 
+8.5 Run release7
+----------------
+
+Run ``release7`` was ``make signoff SIGNOFF_ARGS=--record`` on the same
+checkout, brought forward to commit ``8b90cd0``, whose ECO stage gives
+each SRAM address and mask driver fed slower than 0.20 ns at ss a second
+driver (``eco_repair.rst``, Section 7.6). The stages up to routing kept
+their digests. Sign-off (``release7/signoff_summary.txt``) failed its
+electrical check on one output port, ``flag_data[6]`` at 1.507 ns against
+1.5 ns at ss, in both modes, which the stage had left because it skipped
+ports; the run was then stopped during the kit's DRC and LVS. Every other
+check that had finished passed. On a copy of its final layout the
+project's SRAM pin report gave 0 of 24 pins over 0.1 ns at ss (worst
+0.093 ns, ``release7/sram_pin_slew_slow_func.rpt``) and the clock report
+1.016 ns on ``clk`` and 0.860 ns on ``aclk`` (``release7/clock_slow_func.rpt``).
+
+8.6 Run release8, release 1.2
+-----------------------------
+
+Run ``release8`` was ``make signoff SIGNOFF_ARGS=--record`` on the same
+checkout, brought forward to commit ``38eddcf``, whose ECO stage also gives
+an output port near its slew limit on the extracted wires a strong buffer
+at its driver (``eco_repair.rst``, Sections 7.6 and 7.7). The stages up to
+routing kept their digests, and the ECO stage and all later stages ran at
+``38eddcf``. It is the release run of release 1.2. The ECO stage ended
+after two rounds with no miss. Its sign-off results are in
+``release8/signoff_summary.txt``: SIGNOFF PASS, 29 checks passed and none
+failed or pending, with setup +1.229 ns at ss, hold +0.039 ns at ff, the
+port registers 0.355 ns (``clk``) and 0.367 ns (``aclk``) from the mean,
+clock-pin slew 135 ps at tt and no electrical miss. ``make check-final``
+gave 0 of 24 SRAM address and mask pins over 0.1 ns at every corner (worst
+0.093 ns at ss), a clock skew of 1.070 ns on ``clk`` and 0.858 ns on
+``aclk`` at ss (0.415 and 0.311 ns at ff), 3,620 trunk shapes below met3,
+0 shapes on reserved tracks and 0 cells missing their padding, and passed
+utilization (48.9%), scan shift and the four-state reset run; it exits
+non-zero on the clock skew and trunk items, which stay listed.
+
+.. table:: Table 8.4 Release6, release7 and release8 at the slow corner unless noted
+
+   ==================================  ===================  ====================  ===================
+   figure                              release6 (9729373)   release7 (8b90cd0)    release8 (38eddcf)
+   ==================================  ===================  ====================  ===================
+   setup slack, worst mode and corner  +1.223 ns            passed (stopped)      +1.229 ns
+   hold slack, ff                      +0.048 ns            passed (stopped)      +0.039 ns
+   port registers from the mean        0.395 ns             passed                0.355 ns
+   clock-pin slew at tt                133 ps (0 pins)      passed                135 ps (0 pins)
+   clock skew, own report, clk / aclk  0.973 / 0.976 ns     1.016 / 0.860 ns      1.070 / 0.858 ns
+   slew misses at ss (sign-off)        0                    1 (flag_data[6])      0
+   SRAM address and mask pins, worst   0.111 ns (2 of 24)   0.093 ns (0 of 24)    0.093 ns (0 of 24)
+   antenna diodes                      6,514                6,666                 6,657
+   DRC, LVS                            clean, clean         not finished          clean, clean
+   power, IR drop                      109.1 mW, 0.33%      passed                109.1 mW, 0.33%
+   trunk shapes below met3             3,609                not run               3,620
+   sign-off                            PASS                 FAIL (electrical)     PASS
+   ==================================  ===================  ====================  ===================
+
+The figures of ``release7`` marked passed are the sign-off checks that
+passed before the run was stopped; their values were not kept. Its clock
+and SRAM figures are from the own reports run on a copy of its final
+layout.
+
 9. Run table
 ============
 
@@ -592,6 +653,8 @@ slack at the fast corner where the flow reported it.
    release4  2     GDS, sign-off      +1.083      0          +0.061      0         0      2,185,971
    release5  2     GDS, sign-off      +1.358      0          +0.032      0         0      \-
    release6  2     GDS, sign-off      +1.223      0          +0.048      0         0      \-
+   release7  2     GDS, sign-off      passed      0          passed      0         \-     \-
+   release8  2     GDS, sign-off      +1.229      0          +0.039      0         0      \-
    ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
 
 The area is that of the cells and macros, as the flow reports it after the

@@ -408,3 +408,101 @@ The trim made 699 drivers smaller in round 1 and 21 and 5 in the next two;
 leaves that took registers got their cells back. The three rounds took
 2,672, 1,358 and 1,278 s at 8 threads, and ended with 6,514 diodes and no
 antenna violation. Every round still rerouted all 2,147 clock nets.
+
+7.6 Run release7: SRAM driver inputs and an output port
+-------------------------------------------------------
+
+On the final layout of ``release6`` two SRAM address pins stood over the
+0.1 ns project figure at ss (0.111 ns at ``u_stage1_bank1`` ``addr0[1]``
+and 0.101 ns at ``u_stage1_bank2`` ``addr1[5]``). Both had their own
+``buf_4`` within 10 um, as every address pin has, but those drivers were fed
+at 1.08 and 0.58 ns: each input net ran from a scan flop's Q some 180 to
+460 um away, to the driver and to the scan input of another flop. Every
+driver fed below 0.14 ns left its pin at 0.094 ns or less, so the input
+slew, not the driver or its distance, made the two misses. A trial on the
+``release6`` layout (a second ``buf_4`` beside each of the four drivers fed
+over 0.2 ns, the new nets estimated from placement) gave 0.083 and 0.090 ns
+at the two pins.
+
+The stage of commit ``8b90cd0`` therefore gives every address and mask
+driver whose input is slower than 0.20 ns at ss a driver of the same cell
+beside it, in each round after the repairs, on that round's parasitics,
+and goes on to another round while one is left. In ``release7``
+(``release7/eco_rounds.txt``) round 1 found 4 such drivers (worst input
+1.145 ns) and rounds 2 and 3 none (worst 0.199 ns). The project's SRAM
+pin report, run on a copy of the final layout with the maximum rules at
+ss (``release7/sram_pin_slew_slow_func.rpt``; the run was stopped before
+``make check-final``), gives 0 of 24 pins over 0.1 ns, worst 0.093 ns.
+
+The stage ended with one slew miss at ss that three rounds did not mend,
+and sign-off failed its electrical check on it
+(``release7/signoff_summary.txt``)::
+
+    fail slew/func/ss_100C_1v60: 1 pins over; worst flag_data[6] 1.507 ns (at most 1.5)
+
+``flag_data[6]`` is an output port. Its driver, a ``buf_4``, carries
+0.28 pF of extracted wire to the east edge (1.18 ns at the driver, 0.51 ns
+of wire delay to the pin). ``repair_design`` judges that net from its
+extracted wire and left it, and the stage's buffering of pins near the
+limit on the extracted wires skipped every top-level port, so the miss
+stood through all three rounds (``FLW-9600``: 0 nets buffered in round 3).
+The stage of commit ``38eddcf`` gives an output port over the margin the
+same strong buffer at its driver as any other pin; a trial on the ECO
+database of ``release7`` put the new ``buf_8`` after the driver and kept the
+port's net name. Input ports take the constraints' driver and stay out.
+
+.. table:: Table 7.2 ECO rounds of run release7
+
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   step         corner  setup (ns)  hold (ns)  slew   cap  fanout  SRAM
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   before       ss      -0.314      +0.161     1,493  84   1       111
+   before       ff      +4.347      +0.006     0      2    1       54
+   repaired 1   ss      -0.377      +0.217     0      0    0       0
+   routed 1     ss      -0.424      +0.213     4      1    0       0
+   routed 1     ff      +4.313      +0.007     0      0    0       0
+   routed 2     ss      -0.529      +0.104     1      0    0       0
+   routed 2     ff      +4.301      +0.024     0      0    0       0
+   routed 3     ss      -0.511      +0.098     1      0    0       0
+   routed 3     ff      +4.301      +0.021     0      0    0       0
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+
+The three rounds took 2,472, 1,201 and 1,072 s at 8 threads and ended
+with 6,666 diodes and no antenna violation. The run was stopped once
+sign-off had failed its electrical check, while the kit's DRC and LVS were
+still running; every other check that had finished passed, setup and hold
+included. In this run the two new SRAM driver messages shared their
+numbers with two of the trim's (``FLW-9625``, ``FLW-9628``); from
+``38eddcf`` they are ``FLW-9633`` and ``FLW-9634``.
+
+7.7 Run release8
+----------------
+
+Run ``release8`` took the same router's database through the stage of
+commit ``38eddcf`` (Section 7.6). Round 1 repeated that of ``release7``
+line for line; in round 2 the buffering of pins near the limit on the
+extracted wires took five nets, two of them output ports (``flag_data[6]``
+and ``flag_data[2]``, each now driven by a ``buf_8``), and the round
+ended with no slew, capacitance or fanout miss at either corner, so the
+stage stopped after two rounds (2,835 and 1,337 s at 8 threads, 4,461 s
+for the stage). It ended with 6,657 diodes and no antenna violation
+(``release8/eco_rounds.txt``).
+
+.. table:: Table 7.3 ECO rounds of run release8
+
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   step         corner  setup (ns)  hold (ns)  slew   cap  fanout  SRAM
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   before       ss      -0.314      +0.161     1,493  84   1       111
+   before       ff      +4.347      +0.006     0      2    1       54
+   repaired 1   ss      -0.377      +0.217     0      0    0       0
+   routed 1     ss      -0.424      +0.213     4      1    0       0
+   routed 1     ff      +4.313      +0.007     0      0    0       0
+   repaired 2   ss      -0.525      +0.088     0      0    0       0
+   routed 2     ss      -0.517      +0.098     0      0    0       0
+   routed 2     ff      +4.326      +0.019     0      0    0       0
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+
+The SRAM column counts pins over the 0.1 ns of the flow's Liberty copy on
+the stage's own extraction: none from the first repair on, against 2 in
+every round of ``release6``.

@@ -8,54 +8,54 @@ by more than the threshold of its region. The block is one flat sky130hd
 level, `crowberry_acc`, with eight `sky130_sram_1kbyte_1rw1r_32x256_8`
 macros, built for 75 MHz at ss, 1.60 V, 100 C.
 
-![Routed block, run release6](runs/release6_layout.png)
+![Routed block, run release8](runs/release8_layout.png)
 
-The picture shows the routed block of run `release6`, the release run of
-release 1.1 (commit `9729373`, `TAPS` = 2): the stage 1 banks and region
+The picture shows the routed block of run `release8`, the release run of
+release 1.2 (commit `38eddcf`, `TAPS` = 2): the stage 1 banks and region
 table B in the south row, the stage 2 banks and region table A in the north
 row, the datapath in the channel between them, and the pins by edge. The
-clock tree over the floorplan is in `runs/release6_clock_tree.png`. The RTL
+clock tree over the floorplan is in `runs/release8_clock_tree.png`. The RTL
 was frozen at commit `e42fc39` and the outline is fixed at 2,597.21 x
 1,738.225 um.
 
-**Release 1.1 is commit `9729373`, built by run `release6`. Its `make signoff` gives SIGNOFF PASS** (29 checks passed, none failed or pending). Three of the project's own checks still miss their targets (clock skew, clock trunk layers, SRAM address pin slew); each is listed below and in `signoff/pending`, with its three attempts where they were made.
+**Release 1.2 is commit `38eddcf`, built by run `release8`. Its `make signoff` gives SIGNOFF PASS** (29 checks passed, none failed or pending). The SRAM address and mask pins now meet the 0.1 ns project figure at every corner. Two of the project's own checks still miss their targets (clock skew, clock trunk layers); each is listed below and in `signoff/pending`, with its three attempts. Release 1.1 (commit `9729373`, run `release6`) was the previous signed-off release.
 
 ## Targets and results
 
 The targets are those of the specification. Every figure comes from run
-`release6`: `make signoff SIGNOFF_ARGS=--record` on the checkout of run
-`release4`, brought forward to commit `9729373`. Each stage is redone when
+`release8`: `make signoff SIGNOFF_ARGS=--record` on the checkout of run
+`release4`, brought forward to commit `38eddcf`. Each stage is redone when
 the digest of its inputs changes; the stages up to routing kept the
-digests that `9729373` gives (its synthesis, floorplan, placement, clock
+digests that `38eddcf` gives (its synthesis, floorplan, placement, clock
 tree and route are those of `release4`), and the ECO stage and all later
-stages ran at `9729373` (its flow files equal those of `885574a`). The
-sign-off record is `runs/signoff.csv`, the summary
-`runs/release6/signoff_summary.txt`.
+stages ran at `38eddcf`. The sign-off record is `runs/signoff.csv`, the
+summary `runs/release8/signoff_summary.txt`; the own checks are those of
+`make check-final` in the same run.
 
-| target | limit | result, run `release6` at `9729373` |
+| target | limit | result, run `release8` at `38eddcf` |
 |---|---|---|
 | throughput | 600 Mpixel/s at least | 600.02 Mpixel/s |
 | latency | D + 10 cycles at most | D + 10 on every lane, every run |
 | bench runs | all pass | 10 of 10, on the RTL and both netlists (gate simulation) |
 | coverage | 90% of lines and branches | 99.4% lines, 99.0% branches |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 |
-| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +1.223 ns worst, every mode and corner |
-| hold | 50 ps uncertainty, every corner | +0.048 ns worst (ff) |
-| port registers | within 0.5 ns of the mean arrival | 0.395 ns `clk` (218 registers), 0.348 ns `aclk` (limit 0.8 ns), ss |
-| clock-pin slew | 150 ps at tt | 133 ps worst, 0 pins over |
-| clock skew | 250 ps at ss (own clock report) | 0.973 ns `clk`, 0.976 ns `aclk` at ss, maximum RC; 0.361 / 0.363 ns at ff (open) |
+| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +1.229 ns worst, every mode and corner |
+| hold | 50 ps uncertainty, every corner | +0.039 ns worst (ff) |
+| port registers | within 0.5 ns of the mean arrival | 0.355 ns `clk` (218 registers), 0.367 ns `aclk` (limit 0.8 ns), ss |
+| clock-pin slew | 150 ps at tt | 135 ps worst, 0 pins over |
+| clock skew | 250 ps at ss (own clock report) | 1.070 ns `clk`, 0.858 ns `aclk` at ss, maximum RC; 0.415 / 0.311 ns at ff (open) |
 | electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner and mode |
-| SRAM address and mask pin slew | 0.1 ns (own report) | 2 of 24 pins over at ss, worst 0.111 ns; all under at tt and ff (open) |
-| antennas | clean | clean, 6,514 diodes |
+| SRAM address and mask pin slew | 0.1 ns (own report) | 0 of 24 pins over at every corner; worst 0.093 ns at ss, 0.054 ns at tt, 0.039 ns at ff |
+| antennas | clean | clean, 6,657 diodes |
 | RTL against netlist | equal | pass, and equivalence of the final and synthesized netlists |
 | routing | DRC clean | 0 router violations, kit DRC clean, LVS clean |
 | static IR drop | 3% per rail | 0.33% at 109.1 mW |
 | utilization | 46% at the start | 46% at floorplan; 48.9% of the core with macros (own count) |
 | outline | 1.5:1, long west to east | 2,597.21 x 1,738.225 um die, fixed |
-| size | 76,000 cells planned, 1.5 times at most | 79,201 synthesized (77,349 counted by sign-off, buffers and ties aside), 86,910 placed |
+| size | 76,000 cells planned, 1.5 times at most | 79,201 synthesized (77,349 counted by sign-off, buffers and ties aside), 86,905 placed (no fill, tap or diode cells) |
 | reserved tracks | 0 block shapes on them | 0 |
 | padding | 0 cells missing it | 0 |
-| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 3,609 (open) |
+| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 3,620 (open) |
 | scan | every chain flushes | 9 chains, 9,028 flops, pass |
 | four-state reset run | no unknown control output | pass |
 
@@ -70,33 +70,37 @@ drivers, clock gates cloned per region, a buffer chain at each SRAM clock
 pin), the reserved-track keep-outs, padding, and an ECO stage that extracts
 each RC corner as sign-off does, trims the clock trees by cell size on the
 routed wires, moves early registers to later leaves, and repairs in rounds
-until its extraction shows no miss, and the hand-off views (`make views`)
-with the generated pin order and integration notes. Run `release6` passes the whole sign-off: setup and hold at every corner in both modes, clock-pin slew, the port registers, electrical limits, DRC, LVS, IR drop, antennas, the RTL check, equivalence, gate simulation, crossings and structure.
+until its extraction shows no miss (SRAM address drivers fed too slowly
+get a second driver, and output ports near their slew limit a strong
+buffer), and the hand-off views (`make views`)
+with the generated pin order and integration notes. Run `release8` passes the whole sign-off, and the own SRAM pin slew report at every corner: setup and hold at every corner in both modes, clock-pin slew, the port registers, electrical limits, DRC, LVS, IR drop, antennas, the RTL check, equivalence, gate simulation, crossings and structure.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 
-- Clock skew is 0.973 ns on `clk` and 0.976 ns on `aclk` at ss, against
-  the specification's 250 ps. Three attempts missed: the stock tree with
+- Clock skew is 1.070 ns on `clk` and 0.858 ns on `aclk` at ss (run
+  `release8`), against the specification's 250 ps. Three attempts missed: the stock tree with
   delay chains (run `final`), the planned tree (run `release4`, 1.171 and
   1.108 ns read the same way) and the planned tree with the level trim and
-  register moves on the routed tree (run `release6`). The tree builder's
+  register moves on the routed tree (run `release6`, 0.973 and 0.976 ns). The tree builder's
   top feeds the branch buffers at 1.0 to 1.25 ns of slew, the trim can only
   delay early registers, and the ECO reroutes every clock net after it
   (`runs/clock_tree.rst`, Section 7). Listed with this figure.
-- 3,609 clock trunk shapes lie below met3 beyond pin access. Three attempts
+- 3,620 clock trunk shapes (run `release8`) lie below met3 beyond pin access. Three attempts
   missed: the global router's clock layer range, the guide rewrite (with
   its met2 level fixed), and the trunk routed alone and held as special
   nets, where the router removed the held wires (`runs/trunk_routing.rst`).
   The ECO's detailed route rebuilds every net from its guide, so it also
   reroutes every clock net (`runs/eco_repair.rst`, Section 7.3). Listed
   with this figure.
-- Two SRAM address pins are at 0.111 and 0.101 ns at ss against the
-  0.1 ns project figure.
 
 Run `release5`, the first through the new ECO stage, failed the clock-pin
 slew at tt (21 pins, worst 196 ps) because moved registers landed on leaves
-that the trim had made small; `release6` carries the fix. The run records
+that the trim had made small; `release6` carries the fix. Run `release7`
+closed the SRAM address pins (a second driver where a driver's input was
+slower than 0.20 ns; 0.111 ns became 0.093 ns at ss) but failed sign-off's
+slew check on the output port `flag_data[6]` (1.507 ns against 1.5 ns),
+which the ECO had skipped as a port; `release8` carries that fix. The run records
 are in `runs/README.rst` (Section 8), with one record for each closure
 class in `runs/clock_tree.rst`, `runs/trunk_routing.rst` and
 `runs/eco_repair.rst`, and the views in `runs/final/views.rst`.
