@@ -73,7 +73,7 @@ routed wires, moves early registers to later leaves, and repairs in rounds
 until its extraction shows no miss (SRAM address drivers fed too slowly
 get a second driver, and output ports near their slew limit a strong
 buffer), and the hand-off views (`make views`)
-with the generated pin order and integration notes. Run `release8` passes the whole sign-off, and the own SRAM pin slew report at every corner: setup and hold at every corner in both modes, clock-pin slew, the port registers, electrical limits, DRC, LVS, IR drop, antennas, the RTL check, equivalence, gate simulation, crossings and structure.
+with the generated pin order and integration notes. Run `release8` passes the whole sign-off: setup and hold at every corner in both modes, clock-pin slew, the port registers, electrical limits, DRC, LVS, IR drop, antennas, the RTL check, equivalence, gate simulation, crossings and structure. Its own SRAM pin slew report passes at every corner.
 
 Open, each in `signoff/pending` with its figure and cause:
 
