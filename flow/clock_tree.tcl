@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # clock_tree.tcl
-# Clock trunks, gate regions and leaf drivers
+# Balanced clock trees from port to register
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] rules padding.tcl]
@@ -9,33 +9,47 @@ source [file join [file dirname [info script]] rules padding.tcl]
 # Plan
 # ----------------------------------------------------------------------
 
-set trunk_cell        sky130_fd_sc_hd__clkbuf_16
-set trunk_spacing     300.0
-set root_inset        12.0
-set group_load        0.032
+# ORFS sources this hook inside a procedure.
+global merge_reach load_cap leaf_load leaf_window leaf_master top_master top_up_quantile dummy_limit top_span top_levels top_edges
+
+set roots             {clk aclk}
+set leaf_load         0.040
+set region_load       {clk 0.035 aclk 0.0}
+set leaf_window       50.0
+set region_window     100.0
+set top_window        200.0
 set leaf_cell         sky130_fd_sc_hd__clkbuf_4
-set region_load       0.080
-set region_cell       sky130_fd_sc_hd__clkbuf_4
-set macro_pin_cells   {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
-set macro_pin_offset  6.0
-set macro_clock_pins  {clk0 clk1}
-set branch_cell       sky130_fd_sc_hd__clkbuf_16
-set branch_load       0.120
-set branch_top        64
+set stand_in_cell     sky130_fd_sc_hd__clkbuf_4
+set top_cell          sky130_fd_sc_hd__clkbuf_16
+set trunk_cell        sky130_fd_sc_hd__clkbuf_16
+set dummy_cell        sky130_fd_sc_hd__clkbuf_1
+set top_dummy_cell    sky130_fd_sc_hd__clkbuf_8
+set top_fanout        12
+set top_span          650.0
+set trunk_span        900.0
+set root_inset        12.0
+set top_up_quantile   0.75
+set dummy_limit       8
+set load_cap          1.3
+set merge_reach       100.0
 
-# root port, edge it enters from, extra trunk stages
-set roots {
-  clk   south 0
-  aclk  north 2
-}
+# A clkbuf_4 stand-in is 0.06 ns faster than the sdlclkp_4 gates at the
+# slow corner over the region loads, so each stand-in carries eight dummy
+# inputs (0.017 pF), which slow it by the same amount.
+set stand_in_dummies  8
 
-# Clock wire capacitance for the group loads, met3 and met4 average, pF/um
+# Clock wire capacitance, met3 and met4 average, pF/um
 set ::clock_wire_cap  0.00018
 set ::clock_pin_caps  {}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------
 
 proc clock_cell_kind { inst } {
   set master [$inst getMaster]
@@ -75,52 +89,145 @@ proc load_iterms { net } {
   return $loads
 }
 
-proc iterm_point { iterm } {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc bbox_of { iterms } {
-  set x_lo 1e18
-  set y_lo 1e18
-  set x_hi -1e18
-  set y_hi -1e18
-  foreach iterm $iterms {
-    lassign [iterm_point $iterm] x y
-    set x_lo [expr { min($x_lo, $x) }]
-    set x_hi [expr { max($x_hi, $x) }]
-    set y_lo [expr { min($y_lo, $y) }]
-    set y_hi [expr { max($y_hi, $y) }]
+proc pin_cap { iterm } {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if { ![dict exists $::clock_pin_caps $key] } {
+    set lib_pin [lindex [get_lib_pins -quiet "*/$key"] 0]
+    if { $lib_pin eq "" } {
+      utl::error FLW 9650 "no Liberty pin for $key"
+    }
+    dict set ::clock_pin_caps $key [get_property $lib_pin capacitance]
   }
-  return [list $x_lo $y_lo $x_hi $y_hi]
+  return [dict get $::clock_pin_caps $key]
 }
 
-proc centroid { iterms } {
+# An item is {iterm x y weight}: a macro pin stands at its own shape, a
+# cell pin at the cell centre, and the weight is the pin capacitance.
+proc item_of { iterm } {
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
+  return [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2 }] [pin_cap $iterm]]
+}
+
+proc items_of { iterms } {
+  return [lmap iterm $iterms { item_of $iterm }]
+}
+
+proc item_iterms { items } {
+  return [lmap item $items { lindex $item 0 }]
+}
+
+proc items_centroid { items } {
   set x 0.0
   set y 0.0
-  foreach iterm $iterms {
-    lassign [iterm_point $iterm] px py
-    set x [expr { $x + $px }]
-    set y [expr { $y + $py }]
+  foreach item $items {
+    set x [expr { $x + [lindex $item 1] }]
+    set y [expr { $y + [lindex $item 2] }]
   }
-  set count [llength $iterms]
-  return [list [expr { int($x / $count) }] [expr { int($y / $count) }]]
+  return [list [expr { int($x / [llength $items]) }] [expr { int($y / [llength $items]) }]]
 }
 
-# insert_buffer marks its cells as timing repair, and the tree builder
-# skips a net driven by such a clock buffer and takes none as a sink, so
-# the planned cells are marked as netlist cells.
-proc mark_planned { pattern } {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match $pattern [$inst getName]] } {
-      $inst setSourceType NETLIST
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-          [$iterm getNet] setSigType CLOCK
+proc items_box { items } {
+  set xs [lsort -integer [lmap item $items { lindex $item 1 }]]
+  set ys [lsort -integer [lmap item $items { lindex $item 2 }]]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+# Pins plus a Steiner estimate of 0.7 * sqrt(pins * area), at least the
+# half perimeter, in pF
+proc items_load { items } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [items_box $items] x_lo y_lo x_hi y_hi
+  set width  [expr { ($x_hi - $x_lo) / double($dbu) }]
+  set height [expr { ($y_hi - $y_lo) / double($dbu) }]
+  set wire [expr { max($width + $height, 0.7 * sqrt([llength $items] * $width * $height)) }]
+  set load [expr { $wire * $::clock_wire_cap }]
+  foreach item $items {
+    set load [expr { $load + [lindex $item 3] }]
+  }
+  return $load
+}
+
+# Each item is weighted with its pin and its share of the wire, 0.7 times
+# the mean spacing of the items within a window around it, so that a cut
+# into equal weights gives parts of about equal load also where the sinks
+# are sparse.
+proc weigh { items window } {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set size [expr { int($window * $dbu) }]
+  set bins {}
+  foreach item $items {
+    dict incr bins "[expr { [lindex $item 1] / $size }],[expr { [lindex $item 2] / $size }]"
+  }
+  set weighed {}
+  foreach item $items {
+    set bx [expr { [lindex $item 1] / $size }]
+    set by [expr { [lindex $item 2] / $size }]
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr { $bx + $dx }],[expr { $by + $dy }]"
+        if { [dict exists $bins $key] } {
+          incr near [dict get $bins $key]
         }
       }
     }
+    set spacing [expr { 3.0 * $window / sqrt($near) }]
+    lappend weighed [lreplace $item 3 3 [expr { [lindex $item 3] + 0.7 * $spacing * $::clock_wire_cap }]]
   }
+  return $weighed
+}
+
+# Recursive bisection into parts of equal weight: each cut runs across
+# the longer side of the set, at the weight share of the parts below it.
+proc bisect { items parts } {
+  set count [llength $items]
+  set parts [expr { min($parts, $count) }]
+  if { $parts <= 1 } {
+    return [list $items]
+  }
+  set low_parts [expr { $parts / 2 }]
+  lassign [items_box $items] x_lo y_lo x_hi y_hi
+  set axis [expr { $x_hi - $x_lo >= $y_hi - $y_lo ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $items]
+  set total 0.0
+  foreach item $sorted {
+    set total [expr { $total + [lindex $item 3] }]
+  }
+  set target [expr { $total * $low_parts / double($parts) }]
+  set running 0.0
+  set cut 1
+  set best 1e30
+  for { set index 0 } { $index < $count - 1 } { incr index } {
+    set running [expr { $running + [lindex $sorted $index 3] }]
+    set miss [expr { abs($running - $target) }]
+    if { $index + 1 >= $low_parts && $count - $index - 1 >= $parts - $low_parts && $miss < $best } {
+      set best $miss
+      set cut [expr { $index + 1 }]
+    }
+  }
+  return [concat [bisect [lrange $sorted 0 [expr { $cut - 1 }]] $low_parts] \
+                 [bisect [lrange $sorted $cut end] [expr { $parts - $low_parts }]]]
+}
+
+# Parts still over the load cap after the cut, where far sinks fell
+# together, are halved again.
+proc cap_parts { parts cap } {
+  set result {}
+  while { [llength $parts] > 0 } {
+    set part [lindex $parts 0]
+    set parts [lrange $parts 1 end]
+    if { [llength $part] > 1 && [items_load [items_of [item_iterms $part]]] > $cap } {
+      set parts [concat [bisect $part 2] $parts]
+    } else {
+      lappend result $part
+    }
+  }
+  return $result
 }
 
 proc place_clock_cell { inst x y } {
@@ -132,64 +239,9 @@ proc place_clock_cell { inst x y } {
   }
 }
 
-# ----------------------------------------------------------------------
-# Leaf drivers and regions
-# ----------------------------------------------------------------------
-
-# Every register hangs on a leaf driver at the centroid of its group, and
-# the leaf drivers hang on region drivers: a clock gate (or a clone of it)
-# for gated registers, else a clock buffer of the same drive. Gated and
-# free registers are so two levels below the branches. Groups and regions
-# come from cutting a set across its longer side until its load (pins and
-# estimated wire) is below the limit, so that every driver of a level sees
-# about the same load.
-proc pin_cap { iterm } {
-  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
-  if { ![dict exists $::clock_pin_caps $key] } {
-    set lib_pin [lindex [get_lib_pins -quiet "*/$key"] 0]
-    set cap [expr { $lib_pin eq "" ? 0.0 : [get_property $lib_pin capacitance] }]
-    dict set ::clock_pin_caps $key $cap
-  }
-  return [dict get $::clock_pin_caps $key]
-}
-
-# Pins plus a Steiner estimate of 0.7 * sqrt(pins * area), at least the
-# half perimeter, in pF
-proc group_load { iterms } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [bbox_of $iterms] x_lo y_lo x_hi y_hi
-  set width  [expr { ($x_hi - $x_lo) / double($dbu) }]
-  set height [expr { ($y_hi - $y_lo) / double($dbu) }]
-  set wire [expr { max($width + $height, 0.7 * sqrt([llength $iterms] * $width * $height)) }]
-  set load [expr { $wire * $::clock_wire_cap }]
-  foreach iterm $iterms {
-    set load [expr { $load + [pin_cap $iterm] }]
-  }
-  return $load
-}
-
-# A set over the limit is cut into as many parts as the limit needs, at
-# the share of the first half of those parts, so that the groups come out
-# close to the limit and alike.
-proc split_groups { iterms limit } {
-  set count [llength $iterms]
-  set load  [group_load $iterms]
-  if { $count < 2 || $load <= $limit } {
-    return [list $iterms]
-  }
-  set parts [expr { int(ceil($load / $limit)) }]
-  set cut [expr { max(1, min($count - 1, int(round($count * ($parts / 2) / double($parts))))) }]
-  lassign [bbox_of $iterms] x_lo y_lo x_hi y_hi
-  set axis [expr { $x_hi - $x_lo >= $y_hi - $y_lo ? 0 : 1 }]
-  set keyed [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [iterm_point $iterm] $axis] }]]
-  set low  [lmap entry [lrange $keyed 0 [expr { $cut - 1 }]] { lindex $entry 0 }]
-  set high [lmap entry [lrange $keyed $cut end] { lindex $entry 0 }]
-  return [concat [split_groups $low $limit] [split_groups $high $limit]]
-}
-
-# The new cell gets the given input nets and drives the group on a net of
-# its own.
-proc drive_group { master name inputs group } {
+# The new cell gets the given input nets and drives the items on a net of
+# its own, from their centroid unless a location is given.
+proc drive_items { master name inputs items { location {} } } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   foreach { pin net } $inputs {
@@ -201,272 +253,423 @@ proc drive_group { master name inputs group } {
       $iterm connect $net
     }
   }
-  foreach load $group {
-    $load disconnect
-    $load connect $net
+  foreach iterm [item_iterms $items] {
+    $iterm disconnect
+    $iterm connect $net
   }
-  place_clock_cell $inst {*}[centroid $group]
+  if { $location eq {} } {
+    set location [items_centroid $items]
+  }
+  place_clock_cell $inst {*}$location
   return $inst
 }
 
-# Leaf drivers on a net, one per group of its registers
-proc drive_leaves { net master limit prefix } {
-  set index 0
-  foreach group [split_groups [load_iterms $net] $limit] {
-    drive_group $master "${prefix}_leaf$index" [list A $net] $group
-    incr index
-  }
-  return $index
-}
-
-set leaf_master [[ord::get_db] findMaster $leaf_cell]
-
-# Gated registers. Each gate drives leaf drivers, and the leaf drivers are
-# gathered into regions. A gate with more than one region is cloned, one
-# clone per region at its centroid, each latching the same enable, so the
-# gated clock is unchanged and each clone drives a short net.
-set gates {}
-foreach inst [$block getInsts] {
-  if { [clock_cell_kind $inst] == "gate" } {
-    lappend gates $inst
-  }
-}
-
-set clones 0
-set leaves 0
-foreach gate $gates {
-  set net [output_net $gate]
-  if { $net == "NULL" || [llength [load_iterms $net]] == 0 } {
-    continue
-  }
-  incr leaves [drive_leaves $net $leaf_master $group_load [$gate getName]]
-  set regions [split_groups [load_iterms $net] $region_load]
-  place_clock_cell $gate {*}[centroid [lindex $regions 0]]
-  set inputs {}
-  foreach iterm [$gate getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+proc input_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return $iterm
     }
   }
-  set index 0
-  foreach region [lrange $regions 1 end] {
-    drive_group [$gate getMaster] "[$gate getName]_region[incr index]" $inputs $region
-    incr clones
-  }
-  if { [llength $regions] > 1 } {
-    utl::info FLW 9570 [format "clock gate %s: %d leaf drivers in %d regions" \
-      [$gate getName] [llength [load_iterms $net]] [llength $regions]]
-  }
-}
-utl::info FLW 9571 "[llength $gates] clock gates placed at their leaf drivers, $clones clones added, $leaves leaf drivers"
-
-# Free registers, on the clock ports' nets. Their regions get a clock
-# buffer of the gates' drive strength, which stands at the level of the
-# clock gates.
-set region_master [[ord::get_db] findMaster $region_cell]
-foreach { port edge extra_stages } $roots {
-  set root_net [$block findNet $port]
-  set free {}
-  foreach iterm [load_iterms $root_net] {
-    if { [clock_cell_kind [$iterm getInst]] == "sink" && ![[[$iterm getInst] getMaster] isBlock] } {
-      lappend free $iterm
-    }
-  }
-  set leaf_inputs {}
-  set index 0
-  foreach group [split_groups $free $group_load] {
-    set leaf [drive_group $leaf_master "clock_leaf_${port}_$index" [list A $root_net] $group]
-    lappend leaf_inputs [$leaf findITerm A]
-    incr index
-  }
-  set regions 0
-  foreach region [split_groups $leaf_inputs $region_load] {
-    drive_group $region_master "clock_region_${port}_$regions" [list A $root_net] $region
-    incr regions
-  }
-  utl::info FLW 9572 "$port: [llength $free] free registers on $index leaf drivers in $regions regions"
+  return [$inst findITerm A]
 }
 
-# ----------------------------------------------------------------------
-# Macro clock pins
-# ----------------------------------------------------------------------
-
-# Each SRAM clock pin gets a buffer of its own just outside the macro face,
-# so that the pin sees a short wire, behind a second one that stands in
-# for the delay of a register group driver. The pin is the only load, so
-# the tree builder leaves the net alone.
-set macro_buffers 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set macro_box [$inst getBBox]
-  foreach pin_name $macro_clock_pins {
-    set iterm [$inst findITerm $pin_name]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      utl::error FLW 9572 "[$inst getName] has no connected $pin_name"
-    }
-    set pin_box [$iterm getBBox]
-    set x [expr { [$pin_box xCenter] / double($dbu) }]
-    set y [expr { [$pin_box yCenter] / double($dbu) }]
-    set to_bottom [expr { [$pin_box yCenter] - [$macro_box yMin] }]
-    set to_top    [expr { [$macro_box yMax] - [$pin_box yCenter] }]
-    set to_left   [expr { [$pin_box xCenter] - [$macro_box xMin] }]
-    set to_right  [expr { [$macro_box xMax] - [$pin_box xCenter] }]
-    set nearest [lindex [lsort -real -index 1 [list [list bottom $to_bottom] [list top $to_top] \
-      [list left $to_left] [list right $to_right]]] 0 0]
-    switch $nearest {
-      bottom { set y [expr { [$macro_box yMin] / double($dbu) - $macro_pin_offset }] }
-      top    { set y [expr { [$macro_box yMax] / double($dbu) + $macro_pin_offset }] }
-      left   { set x [expr { [$macro_box xMin] / double($dbu) - $macro_pin_offset }] }
-      right  { set x [expr { [$macro_box xMax] / double($dbu) + $macro_pin_offset }] }
-    }
-    incr macro_buffers
-    set stage 0
-    foreach cell $macro_pin_cells {
-      insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/$pin_name"] -location [list $x $y] \
-        -buffer_name "clock_macro_${macro_buffers}_${stage}_" -net_name "clock_macro_net_${macro_buffers}_${stage}_"
-      incr stage
-    }
-  }
+proc inst_point { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
-mark_planned "*clock_macro_*"
-utl::info FLW 9573 "$macro_buffers macro clock pins buffered at the macro face"
 
-# ----------------------------------------------------------------------
-# Branch levels
-# ----------------------------------------------------------------------
-
-# The group drivers and macro buffers are clustered bottom up by the same
-# load limit, and each cluster gets a branch buffer at its centroid, until
-# the clock net drives no more than top_count cells. Every register and
-# macro pin is then behind the same number of levels.
-proc build_branches { port master limit top_count } {
+# Unloaded clock buffer inputs on a driver's net
+proc add_dummies { driver count master prefix } {
   set block [ord::get_db_block]
+  set net [output_net $driver]
+  set x [[$driver getBBox] xMin]
+  set y [[$driver getBBox] yMin]
+  for { set index 0 } { $index < $count } { incr index } {
+    set dummy [odb::dbInst_create $block $master "${prefix}_dummy$index"]
+    [$dummy findITerm A] connect $net
+    $dummy setLocation $x $y
+    $dummy setPlacementStatus PLACED
+  }
+  return $count
+}
+
+# Drivers of one level whose estimated load is below the level's upper
+# quantile get dummy inputs up to it.
+proc top_up { drivers master } {
+  if { [llength $drivers] == 0 } {
+    return 0
+  }
+  set loads [lsort -real [lmap entry $drivers { lindex $entry 1 }]]
+  set target [lindex $loads [expr { int($::top_up_quantile * ([llength $loads] - 1)) }]]
+  set cap [get_property [lindex [get_lib_pins */[$master getName]/A] 0] capacitance]
+  set added 0
+  foreach entry $drivers {
+    lassign $entry inst load
+    set count [expr { min($::dummy_limit, int(round(($target - $load) / $cap))) }]
+    if { $count > 0 } {
+      incr added [add_dummies $inst $count $master [$inst getName]]
+    }
+  }
+  return [list $added $target [lindex $loads 0] [lindex $loads end]]
+}
+
+# ----------------------------------------------------------------------
+# Sinks of each clock
+# ----------------------------------------------------------------------
+
+# A set is the registers and macro clock pins behind one driver net: the
+# port's own net (free registers) or a clock gate's output.
+set dummy_master    [$db findMaster $dummy_cell]
+set top_dummy       [$db findMaster $top_dummy_cell]
+set leaf_master     [$db findMaster $leaf_cell]
+set stand_in_master [$db findMaster $stand_in_cell]
+set top_master      [$db findMaster $top_cell]
+set trunk_master    [$db findMaster $trunk_cell]
+
+set plan {}
+foreach port $roots {
   set root_net [$block findNet $port]
-  set level 0
-  while { [llength [load_iterms $root_net]] > $top_count } {
+  if { $root_net == "NULL" || [$block findBTerm $port] == "NULL" } {
+    utl::error FLW 9651 "clock port $port not found"
+  }
+  set free {}
+  set gates {}
+  foreach iterm [load_iterms $root_net] {
+    set inst [$iterm getInst]
+    switch [clock_cell_kind $inst] {
+      sink  { lappend free $iterm }
+      gate  { lappend gates $inst }
+      default {
+        utl::error FLW 9652 "$port drives [$inst getName] ([[$inst getMaster] getName]), neither a sink nor a clock gate"
+      }
+    }
+  }
+  foreach gate $gates {
+    foreach iterm [load_iterms [output_net $gate]] {
+      if { [clock_cell_kind [$iterm getInst]] ne "sink" } {
+        utl::error FLW 9653 "clock gate [$gate getName] drives [[$iterm getInst] getName], not a register"
+      }
+    }
+  }
+  dict set plan $port [list $free $gates]
+  utl::info FLW 9654 "$port: [llength $free] free sinks, [llength $gates] clock gates"
+}
+
+# ----------------------------------------------------------------------
+# Leaf drivers
+# ----------------------------------------------------------------------
+
+# Every set is cut into parts of one leaf's register load, each driven by
+# a clkbuf_4 at its centroid.
+# A part of one or two registers at the edge of a set joins the nearest
+# part of the same set within merge_reach. Leaf nets get no dummy loads, so that they stay
+# nets of register pins only.
+proc merge_small { parts limit } {
+  if { [llength $parts] < 2 } {
+    return $parts
+  }
+  set kept {}
+  set small {}
+  foreach part $parts {
+    if { [llength $part] <= $limit } {
+      lappend small $part
+    } else {
+      lappend kept $part
+    }
+  }
+  if { [llength $kept] == 0 } {
+    return $parts
+  }
+  set reach [expr { $::merge_reach * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  foreach part $small {
+    lassign [items_centroid $part] x y
+    set best -1
+    set distance $reach
+    for { set index 0 } { $index < [llength $kept] } { incr index } {
+      lassign [items_centroid [lindex $kept $index]] kx ky
+      set gap [expr { abs($kx - $x) + abs($ky - $y) }]
+      if { $gap < $distance } {
+        set distance $gap
+        set best $index
+      }
+    }
+    if { $best < 0 } {
+      lappend kept $part
+    } else {
+      lset kept $best [concat [lindex $kept $best] $part]
+    }
+  }
+  return $kept
+}
+
+proc drive_leaves { net items prefix } {
+  set items [weigh $items $::leaf_window]
+  set weight 0.0
+  foreach item $items {
+    set weight [expr { $weight + [lindex $item 3] }]
+  }
+  set parts [expr { max(1, int(round($weight / $::leaf_load))) }]
+  set leaves {}
+  set index 0
+  foreach part [merge_small [cap_parts [bisect $items $parts] [expr { $::load_cap * $::leaf_load }]] 2] {
+    set inst [drive_items $::leaf_master "${prefix}_leaf$index" [list A $net] $part]
+    lappend leaves [list $inst [items_load [items_of [item_iterms $part]]]]
+    incr index
+  }
+  return $leaves
+}
+
+set leaf_count {}
+foreach port $roots {
+  lassign [dict get $plan $port] free gates
+  set leaves [drive_leaves [$block findNet $port] [items_of $free] "clock_leaf_$port"]
+  foreach gate $gates {
+    set gate_net [output_net $gate]
+    lappend leaves {*}[drive_leaves $gate_net [items_of [load_iterms $gate_net]] [$gate getName]]
+  }
+  set loads [lsort -real [lmap entry $leaves { lindex $entry 1 }]]
+  dict set leaf_count $port [llength $leaves]
+  utl::info FLW 9655 [format "%s: %d leaf drivers, load %.4f to %.4f pF, median %.4f pF" \
+    $port [llength $leaves] [lindex $loads 0] [lindex $loads end] [lindex $loads [expr { [llength $loads] / 2 }]]]
+}
+
+# ----------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------
+
+# The leaves of a gate are cut into regions of equal leaf count, each
+# behind a clone of the gate latching the same enable, so the gated clock
+# is unchanged. Free leaves get clkbuf_4 stand-ins at the gates' level.
+# A region load of zero gives one leaf to each region.
+proc region_parts { items load } {
+  if { $load <= 0 } {
+    return [llength $items]
+  }
+  set weight 0.0
+  foreach item $items {
+    set weight [expr { $weight + [lindex $item 3] }]
+  }
+  return [expr { max(1, int(round($weight / $load))) }]
+}
+
+foreach port $roots {
+  lassign [dict get $plan $port] free gates
+  set per_region [dict get $region_load $port]
+  set region_cap [expr { $per_region > 0 ? $per_region : 1.0 }]
+  set root_net [$block findNet $port]
+  set regions {}
+  set clones 0
+  foreach gate $gates {
+    set gate_net [output_net $gate]
+    set items [weigh [items_of [load_iterms $gate_net]] $region_window]
+    set parts [region_parts $items $per_region]
+    set inputs {}
+    foreach iterm [$gate getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
     set index 0
-    foreach group [split_groups [load_iterms $root_net] $limit] {
-      drive_group $master "clock_branch_${port}_${level}_$index" [list A $root_net] $group
+    foreach part [cap_parts [bisect $items $parts] [expr { $load_cap * $region_cap }]] {
+      if { $index == 0 } {
+        place_clock_cell $gate {*}[items_centroid $part]
+        lappend regions [list $gate [items_load [items_of [item_iterms $part]]]]
+      } else {
+        set clone [drive_items [$gate getMaster] "[$gate getName]_region$index" $inputs $part]
+        lappend regions [list $clone [items_load [items_of [item_iterms $part]]]]
+        incr clones
+      }
       incr index
     }
-    utl::info FLW 9580 "$port branch level $level: $index buffers"
-    incr level
   }
-  return $level
+  set free_leaves {}
+  foreach iterm [load_iterms $root_net] {
+    if { [string match "clock_leaf_*" [[$iterm getInst] getName]] } {
+      lappend free_leaves $iterm
+    }
+  }
+  set stand_ins {}
+  if { [llength $free_leaves] > 0 } {
+    set items [weigh [items_of $free_leaves] $region_window]
+    set parts [region_parts $items $per_region]
+    set index 0
+    foreach part [cap_parts [bisect $items $parts] [expr { $load_cap * $region_cap }]] {
+      set inst [drive_items $stand_in_master "clock_region_${port}_$index" [list A $root_net] $part]
+      lappend regions [list $inst [items_load [items_of [item_iterms $part]]]]
+      lappend stand_ins $inst
+      incr index
+    }
+  }
+  lassign [top_up $regions $dummy_master] added target lowest highest
+  set offset 0
+  foreach inst $stand_ins {
+    incr offset [add_dummies $inst $stand_in_dummies $dummy_master "[$inst getName]_offset"]
+  }
+  utl::info FLW 9656 [format "%s: %d regions (%d gate clones, %d stand-ins), load %.4f to %.4f pF, %d dummies up to %.4f pF, %d offset dummies" \
+    $port [llength $regions] $clones [llength $stand_ins] $lowest $highest $added $target $offset]
 }
 
-set branch_master [[ord::get_db] findMaster $branch_cell]
-foreach { port edge extra_stages } $roots {
-  build_branches $port $branch_master $branch_load $branch_top
+# ----------------------------------------------------------------------
+# Top of each tree
+# ----------------------------------------------------------------------
+
+# The region drivers are cut by bisection into 2^depth parts of equal
+# load. Each part gets a clkbuf_16 at its centroid, and each pair of
+# parts a clkbuf_16 halfway between them, up to one root buffer, so every
+# register and macro pin is behind the same cells.
+proc top_split { items depth } {
+  if { $depth == 0 } {
+    return [list part $items]
+  }
+  lassign [bisect $items 2] low high
+  return [list node [top_split $low [expr { $depth - 1 }]] [top_split $high [expr { $depth - 1 }]]]
+}
+
+proc top_build { tree port level name } {
+  set root_net [[ord::get_db_block] findNet $port]
+  if { [lindex $tree 0] eq "part" } {
+    set items [lindex $tree 1]
+    set inst [drive_items $::top_master "clock_top_${port}_$name" [list A $root_net] $items]
+    lappend ::top_levels($port,$level) [list $inst [items_load [items_of [item_iterms $items]]]]
+    return $inst
+  }
+  set children {}
+  foreach subtree [lrange $tree 1 2] index {0 1} {
+    lappend children [top_build $subtree $port [expr { $level + 1 }] "${name}$index"]
+  }
+  lassign [inst_point [lindex $children 0]] x0 y0
+  lassign [inst_point [lindex $children 1]] x1 y1
+  set items [items_of [lmap child $children { input_iterm $child }]]
+  set inst [drive_items $::top_master "clock_top_${port}_$name" [list A $root_net] $items \
+    [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]]
+  set span [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron] }]
+  lappend ::top_levels($port,$level) [list $inst [expr { 2 * $span * $::clock_wire_cap + [lindex $items 0 3] + [lindex $items 1 3] }]]
+  foreach child $children {
+    lappend ::top_edges($port,$level) [list $inst $child $span]
+  }
+  return $inst
+}
+
+# A level whose longest branch is over top_span gets the same number of
+# repeaters on every branch, evenly along it.
+proc add_repeaters { port level } {
+  set spans [lmap edge $::top_edges($port,$level) { lindex $edge 2 }]
+  set longest [lindex [lsort -real $spans] end]
+  set count [expr { max(0, int(ceil($longest / $::top_span)) - 1) }]
+  if { $count == 0 } {
+    return 0
+  }
+  set block [ord::get_db_block]
+  foreach edge $::top_edges($port,$level) {
+    lassign $edge parent child span
+    lassign [inst_point $parent] x0 y0
+    lassign [inst_point $child] x1 y1
+    set previous [output_net $parent]
+    set sink [input_iterm $child]
+    for { set step 1 } { $step <= $count } { incr step } {
+      set fraction [expr { $step / double($count + 1) }]
+      set name "[$child getName]_repeater$step"
+      set inst [odb::dbInst_create $block $::top_master $name]
+      [$inst findITerm A] connect $previous
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$inst findITerm X] connect $net
+      place_clock_cell $inst [expr { int($x0 + ($x1 - $x0) * $fraction) }] [expr { int($y0 + ($y1 - $y0) * $fraction) }]
+      set previous $net
+    }
+    $sink disconnect
+    $sink connect $previous
+  }
+  return $count
+}
+
+set path_cells {}
+set top_roots {}
+foreach port $roots {
+  set root_net [$block findNet $port]
+  set units [weigh [items_of [load_iterms $root_net]] $top_window]
+  set depth [expr { max(0, int(ceil(log([llength $units] / double($top_fanout)) / log(2)))) }]
+  set top [top_build [top_split $units $depth] $port 0 r]
+  set repeaters 0
+  for { set level 0 } { $level <= $depth } { incr level } {
+    set loads [lsort -real [lmap entry $::top_levels($port,$level) { lindex $entry 1 }]]
+    lassign [top_up $::top_levels($port,$level) $top_dummy] added target
+    set added_repeaters 0
+    if { [info exists ::top_edges($port,$level)] } {
+      set longest [lindex [lsort -real [lmap edge $::top_edges($port,$level) { lindex $edge 2 }]] end]
+      set added_repeaters [add_repeaters $port $level]
+      incr repeaters $added_repeaters
+    } else {
+      set longest 0.0
+    }
+    utl::info FLW 9657 [format "%s top level %d: %d clkbuf_16, load %.4f to %.4f pF, %d dummies, longest branch %.0f um, %d repeaters each" \
+      $port $level [llength $loads] [lindex $loads 0] [lindex $loads end] $added $longest $added_repeaters]
+  }
+  dict set path_cells $port [expr { $depth + 1 + $repeaters + 2 }]
+  dict set top_roots $port $top
 }
 
 # ----------------------------------------------------------------------
 # Root trunks
 # ----------------------------------------------------------------------
 
-# Vertical lanes between the macro columns, where trunk buffers can stand
-set macro_spans {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend macro_spans [list [$box xMin] [$box xMax]]
-  }
-}
-set macro_spans [lsort -integer -index 0 [lsort -unique $macro_spans]]
-set lanes {}
-for { set i 1 } { $i < [llength $macro_spans] } { incr i } {
-  set gap_lo [lindex $macro_spans [expr { $i - 1 }] 1]
-  set gap_hi [lindex $macro_spans $i 0]
-  if { $gap_hi > $gap_lo } {
-    lappend lanes [expr { ($gap_lo + $gap_hi) / 2 }]
-  }
-}
-
-# The trunk runs from the port straight into the core, along the lane
-# nearest the centre of the tree's sinks, and across to that centre. Its
-# stages are spread evenly over the path, and the extra ones of a shallow
-# tree are added to the same path.
-proc trunk_points { start_x start_y lane_x end_x end_y stages } {
-  set legs [list [list $start_x $start_y $lane_x $start_y] [list $lane_x $start_y $lane_x $end_y] \
-    [list $lane_x $end_y $end_x $end_y]]
-  set total 0.0
-  foreach leg $legs {
-    lassign $leg x0 y0 x1 y1
-    set total [expr { $total + abs($x1 - $x0) + abs($y1 - $y0) }]
-  }
-  set points {}
-  for { set stage 0 } { $stage < $stages } { incr stage } {
-    set along [expr { $stages == 1 ? 0.0 : $total * $stage / ($stages - 1) }]
-    foreach leg $legs {
-      lassign $leg x0 y0 x1 y1
-      set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
-      if { $along <= $length || $leg == [lindex $legs end] } {
-        set fraction [expr { $length == 0 ? 0.0 : min(1.0, $along / $length) }]
-        lappend points [list [expr { int($x0 + ($x1 - $x0) * $fraction) }] \
-                             [expr { int($y0 + ($y1 - $y0) * $fraction) }]]
-        break
-      }
-      set along [expr { $along - $length }]
-    }
-  }
-  return $points
-}
-
-set tree_nets {}
-foreach { port edge extra_stages } $roots {
-  set root_net [$block findNet $port]
-  set bterm    [$block findBTerm $port]
-  if { $root_net == "NULL" || $bterm == "NULL" } {
-    utl::error FLW 9574 "clock port $port not found"
-  }
-  set loads [load_iterms $root_net]
-  lassign [bbox_of $loads] x_lo y_lo x_hi y_hi
-  set centre_x [expr { ($x_lo + $x_hi) / 2 }]
-  set centre_y [expr { ($y_lo + $y_hi) / 2 }]
-
+# The trunk runs from the port straight into the core and on to the root
+# buffer, a clkbuf_16 at most trunk_span apart. The shallower tree gets
+# extra stages on its trunk, so both clocks pass the same number of cells.
+set trunk_stages {}
+foreach port $roots {
+  set bterm [$block findBTerm $port]
+  lassign [inst_point [dict get $top_roots $port]] end_x end_y
   set port_x [[$bterm getBBox] xCenter]
+  set port_y [[$bterm getBBox] yCenter]
   set inset  [expr { int($root_inset * $dbu) }]
-  set start_y [expr { $edge == "south" ? [$core yMin] + $inset : [$core yMax] - $inset }]
-  set lane_x  [lindex [lsort -real -index 1 [lmap lane $lanes { list $lane [expr { abs($lane - $centre_x) }] }]] 0 0]
-
-  set length  [expr { (abs($lane_x - $port_x) + abs($centre_y - $start_y) + abs($centre_x - $lane_x)) / double($dbu) }]
-  set stages  [expr { 1 + int(ceil($length / $trunk_spacing)) + $extra_stages }]
-
-  # The first buffer takes the port's loads onto the tap net, and each
-  # later one is put between the previous stage and the tap net.
-  set stage 0
-  foreach point [trunk_points $port_x $start_y $lane_x $centre_x $centre_y $stages] {
-    lassign $point x y
-    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
-    if { $stage == 0 } {
-      insert_buffer -net $port -buffer_cell $trunk_cell -location $location \
-        -buffer_name "clock_trunk_${port}_${stage}_" -net_name "clock_tap_${port}"
-      set tap [output_net [[lindex [load_iterms [$bterm getNet]] 0] getInst]]
+  set start_y [expr { abs($port_y - [$core yMin]) < abs($port_y - [$core yMax]) ? [$core yMin] + $inset : [$core yMax] - $inset }]
+  set length [expr { (abs($end_y - $start_y) + abs($end_x - $port_x)) / double($dbu) }]
+  dict set trunk_stages $port [list [expr { max(1, int(ceil($length / $trunk_span))) }] $port_x $start_y $end_x $end_y $length]
+}
+set deepest 0
+foreach port $roots {
+  set deepest [expr { max($deepest, [dict get $path_cells $port] + [lindex [dict get $trunk_stages $port] 0]) }]
+}
+foreach port $roots {
+  lassign [dict get $trunk_stages $port] stages start_x start_y end_x end_y length
+  set stages [expr { $deepest - [dict get $path_cells $port] }]
+  set previous [$block findNet $port]
+  set legs [list [list $start_x $start_y $start_x $end_y] [list $start_x $end_y $end_x $end_y]]
+  set total [expr { abs($end_y - $start_y) + abs($end_x - $start_x) }]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set along [expr { $total * $stage / double($stages) }]
+    if { $along <= abs($end_y - $start_y) } {
+      set x $start_x
+      set y [expr { int($start_y + ($end_y > $start_y ? $along : -$along)) }]
     } else {
-      insert_buffer -net [$tap getName] -buffer_cell $trunk_cell -location $location \
-        -buffer_name "clock_trunk_${port}_${stage}_" -net_name "clock_trunk_net_${port}_${stage}_"
+      set along [expr { $along - abs($end_y - $start_y) }]
+      set x [expr { int($start_x + ($end_x > $start_x ? $along : -$along)) }]
+      set y $end_y
     }
-    incr stage
+    set name "clock_trunk_${port}_$stage"
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    [$inst findITerm A] connect $previous
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm X] connect $net
+    place_clock_cell $inst $x $y
+    set previous $net
   }
-
-  mark_planned "clock_trunk_${port}_*"
-
-  utl::info FLW 9576 [format "%s trunk: %d stages of %s over %.0f um from the %s edge, tap net %s, %d loads" \
-    $port $stages $trunk_cell $length $edge [$tap getName] [llength $loads]]
-  lappend tree_nets [$tap getName]
+  set sink [input_iterm [dict get $top_roots $port]]
+  $sink disconnect
+  $sink connect $previous
+  utl::info FLW 9658 [format "%s: trunk of %d stages over %.0f um, %d cells from port to register" \
+    $port $stages $length $deepest]
 }
 
 # ----------------------------------------------------------------------
-# Nets for the tree builder
+# Tree builder
 # ----------------------------------------------------------------------
 
-# The builder skips a net that a clock buffer already drives, and with
-# -clk_nets it builds nothing below a clock gate, which is wanted here: it
-# builds on the two tap nets only, and each group driver drives its
-# registers directly.
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
-utl::info FLW 9579 "tree builder runs on [join $tree_nets {, }]"
+# The trees are complete down to every register, so the tree builder is
+# not run: the stage's clock_tree_synthesis call only logs that.
+rename ::clock_tree_synthesis ::clock_tree_builder
+proc ::clock_tree_synthesis { args } {
+  utl::info FLW 9659 "clock trees laid out by clock_tree.tcl, tree builder not run"
+}
 
 global_connect

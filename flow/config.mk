@@ -80,15 +80,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 export HOLD_SLACK_MARGIN      = 0.05
 
-# The hook lays out the trunks, register groups, macro pin buffers and
-# the lower branch levels, and adds -clk_nets with the two tap nets. The
-# tree builder then builds only the top of each tree, over the branch
-# buffers, which are its sinks as they stand.
+# The hook lays out both clock trees whole, from the port's trunk through
+# the balanced top, the regions and the leaf drivers, and the stage's call
+# of the tree builder only logs that, so CTS_ARGS is not read.
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS               = -root_buf sky130_fd_sc_hd__clkbuf_16 \
-                                -buf_list sky130_fd_sc_hd__clkbuf_16 \
-                                -distance_between_buffers 250 \
-                                -repair_clock_nets
 
 # Repair runs in the hook instead, once the port budgets have been set
 # against the built tree.

@@ -175,12 +175,12 @@ proc slow_sram_drivers { } {
     }
     set input [sram_driver_input $inst]
     if { $input == "NULL" } {
-      fail 9626 "SRAM driver [$inst getName] has no connected input"
+      fail 9635 "SRAM driver [$inst getName] has no connected input"
     }
     set pin [sta::find_pin [$inst getName]/[[$input getMTerm] getName]]
     set slew [get_property $pin slew_max]
     if { ![string is double -strict $slew] || $slew < 0 || $slew > 1e3 } {
-      fail 9627 "no slew at the input of SRAM driver [$inst getName]"
+      fail 9636 "no slew at the input of SRAM driver [$inst getName]"
     }
     set worst [expr { max($worst, $slew) }]
     if { $slew > $::pre_slew_limit } {
