@@ -28,6 +28,12 @@ set top_fanout        12
 set top_span          650.0
 set trunk_span        900.0
 set root_inset        12.0
+
+# aclk's regions and leaves carry lighter loads than clk's (gates of eight
+# registers, one leaf each), and its tree arrived 0.78 ns early on the
+# placement estimate with equal cell counts, so its trunk gets two more
+# stages.
+set extra_stages      {clk 0 aclk 2}
 set top_up_quantile   0.75
 set dummy_limit       8
 set load_cap          1.3
@@ -632,7 +638,7 @@ foreach port $roots {
 }
 foreach port $roots {
   lassign [dict get $trunk_stages $port] stages start_x start_y end_x end_y length
-  set stages [expr { $deepest - [dict get $path_cells $port] }]
+  set stages [expr { $deepest - [dict get $path_cells $port] + [dict get $extra_stages $port] }]
   set previous [$block findNet $port]
   set legs [list [list $start_x $start_y $start_x $end_y] [list $start_x $end_y $end_x $end_y]]
   set total [expr { abs($end_y - $start_y) + abs($end_x - $start_x) }]
@@ -658,7 +664,7 @@ foreach port $roots {
   $sink disconnect
   $sink connect $previous
   utl::info FLW 9658 [format "%s: trunk of %d stages over %.0f um, %d cells from port to register" \
-    $port $stages $length $deepest]
+    $port $stages $length [expr { [dict get $path_cells $port] + $stages }]]
 }
 
 # ----------------------------------------------------------------------
