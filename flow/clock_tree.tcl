@@ -10,10 +10,10 @@ source [file join [file dirname [info script]] rules padding.tcl]
 # ----------------------------------------------------------------------
 
 # ORFS sources this hook inside a procedure.
-global merge_reach load_cap leaf_load leaf_window leaf_master top_master top_up_quantile dummy_limit top_span top_levels top_edges
+global merge_reach load_cap top_quantile top_dummy_limit leaf_load leaf_window leaf_master top_master top_up_quantile dummy_limit top_span top_levels top_edges
 
 set roots             {clk aclk}
-set leaf_load         0.040
+set leaf_load         {clk 0.040 aclk 0.016}
 set region_load       {clk 0.035 aclk 0.0}
 set leaf_window       50.0
 set region_window     100.0
@@ -24,19 +24,21 @@ set top_cell          sky130_fd_sc_hd__clkbuf_16
 set trunk_cell        sky130_fd_sc_hd__clkbuf_16
 set dummy_cell        sky130_fd_sc_hd__clkbuf_1
 set top_dummy_cell    sky130_fd_sc_hd__clkbuf_8
-set top_fanout        12
+set top_fanout        16
 set top_span          650.0
 set trunk_span        900.0
 set root_inset        12.0
 
 # aclk's regions and leaves carry lighter loads than clk's (gates of eight
-# registers, one leaf each), and its tree arrived 0.78 ns early on the
-# placement estimate with equal cell counts, so its trunk gets two more
-# stages.
-set extra_stages      {clk 0 aclk 2}
+# registers, one leaf each). With equal cell counts its tree arrived
+# 0.78 ns early on the placement estimate, and with two more trunk stages
+# 0.28 ns late on global-route parasitics, so its trunk gets one more stage.
+set extra_stages      {clk 0 aclk 1}
 set top_up_quantile   0.75
 set dummy_limit       8
-set load_cap          1.3
+set top_quantile      0.75
+set top_dummy_limit   8
+set load_cap          1.2
 set merge_reach       100.0
 
 # A clkbuf_4 stand-in is 0.06 ns faster than the sdlclkp_4 gates at the
@@ -301,17 +303,23 @@ proc add_dummies { driver count master prefix } {
 
 # Drivers of one level whose estimated load is below the level's upper
 # quantile get dummy inputs up to it.
-proc top_up { drivers master } {
+proc top_up { drivers master { quantile {} } { limit {} } } {
+  if { $quantile eq {} } {
+    set quantile $::top_up_quantile
+  }
+  if { $limit eq {} } {
+    set limit $::dummy_limit
+  }
   if { [llength $drivers] == 0 } {
     return 0
   }
   set loads [lsort -real [lmap entry $drivers { lindex $entry 1 }]]
-  set target [lindex $loads [expr { int($::top_up_quantile * ([llength $loads] - 1)) }]]
+  set target [lindex $loads [expr { int($quantile * ([llength $loads] - 1)) }]]
   set cap [get_property [lindex [get_lib_pins */[$master getName]/A] 0] capacitance]
   set added 0
   foreach entry $drivers {
     lassign $entry inst load
-    set count [expr { min($::dummy_limit, int(round(($target - $load) / $cap))) }]
+    set count [expr { min($limit, int(round(($target - $load) / $cap))) }]
     if { $count > 0 } {
       incr added [add_dummies $inst $count $master [$inst getName]]
     }
@@ -408,16 +416,20 @@ proc merge_small { parts limit } {
   return $kept
 }
 
-proc drive_leaves { net items prefix } {
+# A set counts the smaller of its Steiner estimate and its weighed load,
+# since the first overstates a set spread over the die and the second a
+# small compact one.
+proc drive_leaves { net items prefix leaf_load } {
+  set load [items_load $items]
   set items [weigh $items $::leaf_window]
   set weight 0.0
   foreach item $items {
     set weight [expr { $weight + [lindex $item 3] }]
   }
-  set parts [expr { max(1, int(round($weight / $::leaf_load))) }]
+  set parts [expr { max(1, int(round(min($load, $weight) / $leaf_load))) }]
   set leaves {}
   set index 0
-  foreach part [merge_small [cap_parts [bisect $items $parts] [expr { $::load_cap * $::leaf_load }]] 2] {
+  foreach part [merge_small [cap_parts [bisect $items $parts] [expr { $::load_cap * $leaf_load }]] 2] {
     set inst [drive_items $::leaf_master "${prefix}_leaf$index" [list A $net] $part]
     lappend leaves [list $inst [items_load [items_of [item_iterms $part]]]]
     incr index
@@ -428,10 +440,11 @@ proc drive_leaves { net items prefix } {
 set leaf_count {}
 foreach port $roots {
   lassign [dict get $plan $port] free gates
-  set leaves [drive_leaves [$block findNet $port] [items_of $free] "clock_leaf_$port"]
+  set port_leaf_load [dict get $leaf_load $port]
+  set leaves [drive_leaves [$block findNet $port] [items_of $free] "clock_leaf_$port" $port_leaf_load]
   foreach gate $gates {
     set gate_net [output_net $gate]
-    lappend leaves {*}[drive_leaves $gate_net [items_of [load_iterms $gate_net]] [$gate getName]]
+    lappend leaves {*}[drive_leaves $gate_net [items_of [load_iterms $gate_net]] [$gate getName] $port_leaf_load]
   }
   set loads [lsort -real [lmap entry $leaves { lindex $entry 1 }]]
   dict set leaf_count $port [llength $leaves]
@@ -598,7 +611,7 @@ foreach port $roots {
   set repeaters 0
   for { set level 0 } { $level <= $depth } { incr level } {
     set loads [lsort -real [lmap entry $::top_levels($port,$level) { lindex $entry 1 }]]
-    lassign [top_up $::top_levels($port,$level) $top_dummy] added target
+    lassign [top_up $::top_levels($port,$level) $top_dummy $top_quantile $top_dummy_limit] added target
     set added_repeaters 0
     if { [info exists ::top_edges($port,$level)] } {
       set longest [lindex [lsort -real [lmap edge $::top_edges($port,$level) { lindex $edge 2 }]] end]

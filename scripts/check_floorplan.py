@@ -53,10 +53,12 @@ SLOTS = [
 ]
 
 PIN_SIDES = [
+    (r"clk", "south", "met3"),
+    (r"aclk", "north", "met3"),
     (r"pix_.*", "west", "met3"),
     (r"flag_.*", "east", "met3"),
-    (r"s_axi_.*|aclk|aresetn", "north", "met2"),
-    (r"clk|rst_n|scan_.*", "south", "met2"),
+    (r"s_axi_.*|aresetn", "north", "met2"),
+    (r"rst_n|scan_.*", "south", "met2"),
 ]
 
 ROUTING = {"signal": ("met1", "met4"), "clock": ("met3", "met4")}

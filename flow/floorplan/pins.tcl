@@ -110,7 +110,7 @@ spread_pins east met3 $east_pins $south_top $north_lo
 # North: AXI above the region tables
 # ----------------------------------------------------------------------
 
-set north_pins [concat aclk aresetn \
+set north_pins [concat aresetn \
   s_axi_awvalid s_axi_awready [bus_bits s_axi_awaddr 13] \
   s_axi_wvalid s_axi_wready [bus_bits s_axi_wdata 32] [bus_bits s_axi_wstrb 4] \
   s_axi_bvalid s_axi_bready [bus_bits s_axi_bresp 2] \
@@ -122,7 +122,42 @@ spread_pins north met2 $north_pins [expr { $table_a_lx - 300.0 }] [expr { $core_
 # South: clock, reset and scan, clock at the centre
 # ----------------------------------------------------------------------
 
-set south_pins [concat [bus_bits scan_in 9] scan_en scan_mode clk rst_n [bus_bits scan_out 9]]
+set south_pins [concat [bus_bits scan_in 9] scan_en scan_mode rst_n [bus_bits scan_out 9]]
 set middle [expr { ($core_lx + $core_ux) / 2.0 }]
 set reach  [expr { ($core_ux - $core_lx) / 6.0 }]
 spread_pins south met2 $south_pins [expr { $middle - $reach }] [expr { $middle + $reach }]
+
+# ----------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------
+
+# The clocks enter on met3 in the lanes between macro columns, where their
+# trunks start, so that no root net begins below met3. Each pin sits on a
+# met4 track 7.36 um from the nearest met4 strap and 1.84 um from the
+# nearest reserved track (strap centres at 17.02 + 14.72k from the die
+# origin, reserved tracks at 0.46 + 3.68k), so the first met4 wire is free.
+proc lane_centre { lower_name upper_name } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set lower [[$block findInst $lower_name] getBBox]
+  set upper [[$block findInst $upper_name] getBBox]
+  return [expr { ([$lower xMax] + [$upper xMin]) / 2.0 / $dbu }]
+}
+
+proc place_clock_pin { pin edge centre } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set x [expr { 9.66 + 14.72 * round(($centre - 9.66) / 14.72) }]
+  set y [expr { $edge == "south" ? [$die yMin] / double($dbu) + 0.5 : [$die yMax] / double($dbu) - 0.5 }]
+  if { [$block findBTerm $pin] == "NULL" } {
+    utl::error FLW 9513 "no block pin $pin"
+  }
+  # A met3 pin forced to the boundary is moved to a west or east edge, so
+  # the pin is drawn 1 um deep from the die edge instead.
+  place_pin -pin_name $pin -layer met3 -location [list $x $y] -pin_size {0.6 1.0}
+  utl::info FLW 9514 [format "%s on met3 at x = %.2f um on the %s edge" $pin $x $edge]
+}
+
+place_clock_pin clk  south [lane_centre u_ring/u_stage1_bank1/u_sram u_ring/u_stage1_bank2/u_sram]
+place_clock_pin aclk north [lane_centre u_ring/u_stage2_bank2/u_sram u_control/u_stats/u_table_a/u_sram]
