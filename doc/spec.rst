@@ -687,7 +687,12 @@ or beside a reserved track. The other seven offsets give 38 to 55.
 --------
 
 Every signal pin is on met3 on the west and east edges and on met2 on the
-north and south edges. No block pin is on met4. Within each group the pins
+north and south edges, apart from the two clock pins. ``clk`` and ``aclk``
+are met3 pins, 0.6 um wide and 1.0 um deep, in the macro lanes where their
+trunks start, so that no clock net begins below met3. Each stands on a met4
+track 7.36 um from the nearest met4 strap and 1.84 um from the nearest
+reserved track, so the wire that leaves it on met4 is free. No block pin is
+on met4. Within each group the pins
 are spread evenly over the part of the edge that faces their logic, each on
 the nearest free routing track, with bit 0 at the south or west end. The
 groups are listed in Table 7.3.
@@ -701,12 +706,16 @@ groups are listed in Table 7.3.
    ``pix_line_start``                                      north row
    ``flag_data[0:103]``, ``flag_valid``,     east   met3   channel A
    ``flag_line_start``
-   ``aclk``, ``aresetn``, then the write     north  met2   from 300 um west of region table A to
-   address, write data, write response,                    20 um short of the east end of the core
-   read address and read data channels
-   ``scan_in[0:8]``, ``scan_en``,            south  met2   middle third of the edge, ``clk`` next
-   ``scan_mode``, ``clk``, ``rst_n``,                      to the centre
+   ``aresetn``, then the write address,      north  met2   from 300 um west of region table A to
+   write data, write response, read                        20 um short of the east end of the core
+   address and read data channels
+   ``scan_in[0:8]``, ``scan_en``,            south  met2   middle third of the edge
+   ``scan_mode``, ``rst_n``,
    ``scan_out[0:8]``
+   ``clk``                                   south  met3   x = 1,305.02 um, in the lane between the
+                                                           second and third south macros
+   ``aclk``                                  north  met3   x = 1,849.66 um, in the lane west of
+                                                           region table A
    ``VDD``, ``VSS``                          west,  met5   the last 3.2 um of each met5 strap
                                              east
    ========================================  =====  =====  ==========================================

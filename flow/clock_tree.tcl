@@ -23,7 +23,7 @@ set stand_in_cell     sky130_fd_sc_hd__clkbuf_4
 set top_cell          sky130_fd_sc_hd__clkbuf_16
 set trunk_cell        sky130_fd_sc_hd__clkbuf_16
 set dummy_cell        sky130_fd_sc_hd__clkbuf_1
-set top_dummy_cell    sky130_fd_sc_hd__clkbuf_8
+set top_dummy_cell    sky130_fd_sc_hd__clkinv_8
 set top_fanout        16
 set top_span          650.0
 set trunk_span        900.0
@@ -36,8 +36,8 @@ set root_inset        12.0
 set extra_stages      {clk 0 aclk 1}
 set top_up_quantile   0.75
 set dummy_limit       8
-set top_quantile      0.75
-set top_dummy_limit   8
+set top_quantile      1.0
+set top_dummy_limit   12
 set load_cap          1.2
 set merge_reach       100.0
 
