@@ -49,7 +49,7 @@ GPLACE_INPUTS    := $(STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS     := $(STAMPS)/gplace
 CTS_INPUTS       := $(STAMPS)/place flow/clock_tree.tcl flow/post_cts.tcl flow/rules/padding.tcl
 ROUTE_INPUTS     := $(STAMPS)/cts $(ROUTING)
-ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/clock_trim.tcl flow/rules/padding.tcl
+ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/clock_trim.tcl flow/rules/padding.tcl flow/rules/wire_keep.tcl
 FINAL_INPUTS     := $(STAMPS)/eco
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS]) runs COMMAND unless the sha256

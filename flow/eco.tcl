@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set rules_dir [file join [file dirname [file normalize [info script]]] rules]
 source [file join [file dirname [file normalize [info script]]] clock_trim.tcl]
+source [file join $rules_dir wire_keep.tcl]
 
 # A second round reads the first round's result.
 set input  [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_route" }]
@@ -29,6 +30,10 @@ set max_rounds     3
 set diode_cell     sky130_fd_sc_hd__diode_2
 set diode_count    0
 set diodes_per_pin 20
+
+# With ACC_ECO_KEEP_CLOCKS = 1, every clock net that still has its wire is
+# held through each detailed_route, so that the router leaves it as routed.
+set keep_clocks [expr { [env_var_exists_and_non_empty ACC_ECO_KEEP_CLOCKS] && $::env(ACC_ECO_KEEP_CLOCKS) eq "1" }]
 
 # ----------------------------------------------------------------------
 # Procedures
@@ -425,6 +430,23 @@ proc drc_count { report } {
   return $count
 }
 
+# Clock nets with a wire are held through the next detailed_route
+proc keep_clock_wires { } {
+  if { !$::keep_clocks } {
+    return 0
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] eq "CLOCK" && [$net getWire] != "NULL" } {
+      lappend nets $net
+    }
+  }
+  if { [llength $nets] == 0 } {
+    return 0
+  }
+  return [wire_keep_hold $nets]
+}
+
 # An ECO route can stop on nets that were not edited, on a pin without an
 # access point (DRT-1231) or on a wire that it misreads as diagonal
 # (DRT-1010). Such a net loses its wire and the route runs again.
@@ -444,7 +466,14 @@ proc route { step } {
   for { set try 1 } { $try <= $::route_tries } { incr try } {
     file delete $report
     set text {}
-    if { ![catch { tee -variable text [list log_cmd detailed_route {*}$arguments] } message] } {
+    set kept [keep_clock_wires]
+    set failed [catch { tee -variable text [list log_cmd detailed_route {*}$arguments] } message]
+    if { $kept } {
+      wire_keep_release
+      wire_keep_compare
+      utl::info FLW 9675 "$step route: $kept clock nets kept as routed"
+    }
+    if { !$failed } {
       set count [drc_count $report]
       utl::info FLW 9575 "$step route: $count violations left by detailed_route"
       if { $count > 0 } {
