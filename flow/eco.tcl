@@ -430,6 +430,45 @@ proc drc_count { report } {
   return $count
 }
 
+# repair_design stops (RSZ-3006) where it would buffer before a load that
+# is held, such as an SRAM driver fed over a long net from its register.
+# Such a net gets a strong buffer at its driver, stays out of the later
+# repair_design calls of the round, and repair_design runs again.
+proc repair_design_guarded { } {
+  set block [ord::get_db_block]
+  set arguments [list -slew_margin $::slew_margin -cap_margin $::cap_margin {*}$::match_footprint]
+  for { set try 1 } { $try <= 6 } { incr try } {
+    set text {}
+    if { ![catch { tee -variable text [list log_cmd repair_design {*}$arguments] } message] } {
+      return
+    }
+    if { ![regexp {Failed to insert buffer before loads for net (\S+)} $text -> name] } {
+      fail 9676 "repair_design failed: $message"
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      fail 9676 "repair_design stopped on net $name, which is not in the block"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      fail 9676 "repair_design stopped on net $name, which has no driver"
+    }
+    set box [$driver getBBox]
+    set location [list [expr { [$box xCenter] / double($::dbu) }] [expr { [$box yCenter] / double($::dbu) }]]
+    insert_buffer -buffer_cell $::strong_buffer -net [sta::find_net $name] \
+      -buffer_name eco_guard -net_name eco_guard_net -location $location
+    $net setDoNotTouch 1
+    lappend ::guarded_nets $net
+    utl::warn FLW 9677 "repair_design stopped on $name (RSZ-3006), strong buffer at its driver, net left out of the repairs"
+  }
+  fail 9676 "repair_design still stops after 6 tries"
+}
+
 # Clock nets with a wire are held through the next detailed_route
 proc keep_clock_wires { } {
   if { !$::keep_clocks } {
@@ -897,7 +936,8 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   foreach net $held_inputs {
     $net setDoNotTouch 1
   }
-  log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$match_footprint
+  set guarded_nets {}
+  repair_design_guarded
 
   # A macro output over its capacitance or fanout limit gets a buffer at
   # the pin, since repair_design does not buffer a routed macro net.
@@ -973,7 +1013,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   utl::info FLW 9583 "[llength $macro_pins] macro outputs buffered: $macro_pins"
   utl::info FLW 9600 "[expr { [dict size $long_nets] - [llength $macro_pins] }] nets over a limit after repair_design buffered at the driver"
   if { [dict size $long_nets] > 0 } {
-    log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$match_footprint
+    repair_design_guarded
   }
   set_case_analysis 0 $scan_mode
 
@@ -1004,7 +1044,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   }
   utl::info FLW 9624 "[llength $sce_pins] scan enable pins left out of the timing repairs"
 
-  foreach net $held_inputs {
+  foreach net [concat $held_inputs $guarded_nets] {
     $net setDoNotTouch 0
   }
   hold_clock_tree 0
