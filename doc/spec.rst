@@ -903,83 +903,111 @@ measured value and fails on any miss and on any input that it cannot read.
 8.1 Clock trees
 ---------------
 
-Each clock enters at its port and runs on a trunk of ``clkbuf_16`` stages to
-the centre of its loads: ``clk`` from the middle of the south edge up the
-lane between the second and third macro columns, ``aclk`` from the north
-edge down the lane east of the third column. The trunk ends in a tap net,
-below which every register and macro clock pin sits at the same depth.
-The levels from the tap down are:
+Both clock trees are laid out whole by the flow's clock-tree step, from the
+port to every register and macro clock pin, and the tree builder is not
+run. Every sink of a clock passes the same sequence of cells, listed in
+Table 8.1 from the port down.
 
-1. the top, an H-tree of ``clkbuf_16`` that the tree builder lays over the
-   branch buffers, with at most 250 um between buffers,
-2. branch buffers (``clkbuf_16``), each at the centroid of 0.12 pF of load,
-3. region drivers, a clock gate or a ``clkbuf_4``, each at the centroid of
-   0.08 pF of load,
-4. leaf drivers (``clkbuf_4``), each at the centroid of a register group of
-   0.032 pF, which keeps every register clock pin under 150 ps at tt.
+.. table:: Table 8.1 Clock tree levels
+
+   ==========  =====================  ==============================================
+   level       cell                   placement and load
+   ==========  =====================  ==============================================
+   trunk       ``clkbuf_16``          from the met3 port along the macro lane to the
+                                      root, at most 900 um apart; two stages on
+                                      ``clk``, three on ``aclk``
+   top         ``clkbuf_16``          a binary tree of six levels (a root and 32
+                                      bottom drivers); each branch point halfway
+                                      between its two children, each bottom driver
+                                      at the centroid of its regions
+   region      ``sdlclkp_4`` clone    at the centroid of its leaves, about 0.035 pF
+               or ``clkbuf_4``        on ``clk``; one leaf each on ``aclk``
+   leaf        ``clkbuf_4``           at the centroid of its registers, 0.040 pF on
+                                      ``clk`` and 0.016 pF on ``aclk``
+   ==========  =====================  ==============================================
 
 A load is counted as its pins plus 0.18 fF/um of wire over a Steiner
 estimate of 0.7 * sqrt(n * A) for n pins over an area A, at least the half
-perimeter. Sets are cut across their longer side until each part is below
-the limit of its level.
+perimeter. The sinks behind one driver net (the port's net or a clock
+gate's output) are cut into leaves of equal load by recursive bisection:
+each cut runs across the longer side of the set, at the share of the
+parts on either side, and every sink weighs its pin plus 0.7 times the
+mean spacing of the sinks within 150 um around it, so that a leaf in a
+sparse area holds fewer registers. A part over 1.2 times the target is
+halved again, and a part of one or two registers joins the nearest part
+of its set within 100 um. The sixteen SRAM clock pins weigh 6.9 fF each and
+take their place among the free registers, so each sits on a leaf at the
+same depth as the registers.
 
-Gated registers hang on leaf drivers below their clock gate. A gate whose
-leaf drivers exceed one region is cloned, one clone per region at its
-centroid, each latching the same enable and test enable (the lane gate with
-2,848 registers becomes one gate per region across the channel). Free
-registers get a ``clkbuf_4`` in place of the gate, which has the drive of
-``sdlclkp_4``, so gated and free registers pass the same number of cells of
-the same strength. Each of the sixteen SRAM clock pins is driven by its own
-chain of five small buffers (``clkbuf_1`` four times, then ``clkbuf_2``) at
-the macro face, which stands in for levels 3 and 4 with a short pin net.
-``aclk`` is balanced against ``clk`` by the length of its trunk, which
-carries two more stages than its path needs because its tree is shallower.
-The two stages were set on global-route parasitics, which are closer to the
-routed design than the placement estimate. The placement estimate shows
-``aclk`` about 0.8 ns early, and hold repair at the cts stage answers that
-with more buffers than the routed design needs.
+The leaves of a clock gate are cut into regions of equal load in the same
+way, each behind a clone of the gate that latches the same enable and test
+enable, so the gated clock is unchanged. Free registers get a ``clkbuf_4``
+in place of the gate. At the slow corner a ``clkbuf_4`` is 0.06 ns faster
+than ``sdlclkp_4`` over the region loads, so every stand-in carries eight
+unloaded ``clkbuf_1`` inputs (0.017 pF), which slow it by that amount.
+Region drivers below the upper quartile of their level's load get unloaded
+``clkbuf_1`` inputs up to it (at most eight). Leaf nets get no dummy load,
+so that they stay nets of register pins only (Section 7.5.2).
 
-The expected insertion delay at the slow corner is the sum of the stages.
-With global-route parasitics a trunk stage takes about 0.25 ns (four for
-``clk``), a level of the top 0.25 to 0.35 ns (four levels), and each of
-levels 2 to 4 about 0.3 ns, about 3 ns in all. The placement estimate gives
-about 5 ns, because it charges every clock wire at a higher capacitance. The skew comes from the spread of load within each level
-(half the limit to the limit), which moves a level's delay by 0.05 to 0.1 ns
-on global-route parasitics, and from the geometry of the top. Over six levels
-in series this gives 0.2 ns as a root-sum-square and up to 0.5 ns in the
-worst case, against the 250 ps target, so the target needs a trim of the
-level delays. The run record gives the measured figures.
+The top cuts the region drivers of each clock into 32 parts of equal load,
+each with a bottom driver at its centroid, and joins pairs of parts
+upwards, each branch point halfway between its children, so the two
+branches below it have the same length. Branches of one level still differ
+in length from pair to pair, so every driver of a level is topped up to
+the level's heaviest estimated load with unloaded ``clkinv_8`` inputs
+(0.020 pF each, at most twelve). ``aclk`` has lighter regions and leaves
+than ``clk`` (its gates drive eight registers each, on one leaf), and with
+equal cell counts it arrived 0.78 ns early on the placement estimate, so
+its trunk carries one more stage.
+
+The expected delays at the slow corner follow from the loads that the
+construction leaves, with a sensitivity of 1.3 ns/pF for ``clkbuf_16`` and
+3.5 to 3.7 ns/pF for ``clkbuf_4`` and ``sdlclkp_4``, and are given in
+Table 8.2. The placement estimate charges clock wire at the met3 value of
+the platform and comes within 0.1 ns of the extracted insertion of the
+routed tree, while global-route parasitics give about 40% less, so the
+figures are on the placement estimate.
+
+.. table:: Table 8.2 Expected delay and spread by level, ss, placement estimate
+
+   ==========  ==================  ===============  ======================
+   level       load left (pF)      delay (ns)       added spread (ns)
+   ==========  ==================  ===============  ======================
+   trunk       0.10 to 0.17        0.35 to 0.45     0
+   top         0.13 to 0.22        0.45 to 0.60     0.03 to 0.07 a level
+   region      0.029 to 0.042      0.45 to 0.55     0.05 to 0.10
+   leaf        0.002 to 0.048      0.30 to 0.47     up to 0.17
+   ==========  ==================  ===============  ======================
+
+This gives an insertion delay of about 4.8 ns on ``clk`` and 4.9 ns on
+``aclk`` on the placement estimate (about 2.8 ns on global-route
+parasitics), and a skew of about 0.25 ns as a root-sum-square of the level
+spreads, up to 0.5 ns in the worst case. The leaf level, whose loads the
+construction bounds only from above, sets most of it. Against the
+250 ps target the routed tree therefore still needs the level trim below.
 
 The trim is made on the routed tree, in each round of the ECO stage, on the
 parasitics extracted at the slow corner with the kit's maximum rules. Going
-from the root down, each branch, region and leaf driver gets the slowest
+from the root down, each top, region and leaf driver gets the slowest
 clock buffer of no greater width that keeps the latest register below it at
 least 30 ps before the tree's latest arrival, with the output slew at most
-0.21 ns where it drives register clock pins and 0.40 ns elsewhere. The
+0.19 ns where it drives register clock pins and 0.40 ns elsewhere. The
 cells from fast to slow are ``clkbuf_16``, ``_8``, ``_4``, ``_2``, ``_1``
 and the clock delay buffers ``clkdlybuf4s15`` to ``clkdlybuf4s50``; the
 delay buffers, 3.68 um wide, fit only where a ``clkbuf_8`` or ``clkbuf_16``
-stood, that is on the branch level and the top. The trim adds no cell and
-no cell grows, so every resized driver keeps its origin; the trunk stages,
-clock gates and SRAM clock chains are not trimmed.
+stood, that is on the top. The trim adds no cell and no cell grows, so
+every resized driver keeps its origin; the trunk stages and clock gates are
+not trimmed. In the first ECO round, each register that is still more
+than 0.42 ns (derated) before the tree's mean arrival moves to the nearest
+leaf net within 60 um that has the same clock gate above it (or none), a
+clock buffer as driver, a sink slew of at most 0.18 ns, fewer than 16
+loads, and registers between that bound plus 0.1 ns and the latest arrival
+less 30 ps. A driver left without loads is removed.
 
-A register group cut off at the edge of a cluster has leaf and region
-drivers of one or two loads, which stay early at ``clkbuf_1``. In the first
-ECO round, each register that is still more than 0.42 ns (derated) before
-the tree's mean arrival moves to the nearest leaf net within 60 um that has
-the same clock gate above it (or none), a clock buffer as driver, a sink
-slew of at most 0.18 ns, fewer than 16 loads, and registers between that
-bound plus 0.1 ns and the latest arrival less 30 ps. A driver left without
-loads is removed. This keeps the registers on port paths within the
-sign-off bound of 0.5 ns from the mean. The trim can only delay early
-registers, so the latest registers, below the most loaded lane gate clones,
-set the skew.
-
-The tree builder is given only the two tap nets (``-clk_nets``), since it
-skips a net that a clock buffer drives and builds nothing below a clock
-gate. Every clock net drives either clock pins only (a leaf net) or buffers
-and gates only (a trunk net). Before timing repair the cts stage gives any
-clock pins that it finds on a trunk net a leaf buffer of their own. The port budgets are computed from the mean clock arrival at the
+Every clock net drives either clock pins only (a leaf net) or buffers,
+gates and dummy loads only (a trunk net). Before timing repair the cts
+stage gives any clock pins that it finds on a trunk net a leaf buffer of
+their own. The port budgets are computed from the mean clock arrival at the
 port registers once the tree is built, and repair follows.
 
 8.2 Budgets
@@ -987,9 +1015,9 @@ port registers once the tree is built, and repair follows.
 
 All budgets are at ss, 1.60 V, 100 C with 0.4 ns of setup uncertainty and a
 5% derate on cells and nets (10% on the macros, which have only a typical
-view). Table 8.1 gives what is left for the block's own logic.
+view). Table 8.3 gives what is left for the block's own logic.
 
-.. table:: Table 8.1 Timing budgets
+.. table:: Table 8.3 Timing budgets
 
    ====================  ==============================  =========================
    path                  outside the block               left in the block

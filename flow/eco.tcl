@@ -450,9 +450,12 @@ proc repair_design_guarded { } {
       fail 9676 "repair_design stopped on net $name, which is not in the block"
     }
     set driver NULL
+    set held_loads {}
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver $iterm
+      } elseif { [[$iterm getInst] isDoNotTouch] } {
+        lappend held_loads $iterm
       }
     }
     if { $driver == "NULL" } {
@@ -462,8 +465,10 @@ proc repair_design_guarded { } {
     set location [list [expr { [$box xCenter] / double($::dbu) }] [expr { [$box yCenter] / double($::dbu) }]]
     insert_buffer -buffer_cell $::strong_buffer -net [sta::find_net $name] \
       -buffer_name eco_guard -net_name eco_guard_net -location $location
-    $net setDoNotTouch 1
-    lappend ::guarded_nets $net
+    foreach iterm $held_loads {
+      [$iterm getNet] setDoNotTouch 1
+      lappend ::guarded_nets [$iterm getNet]
+    }
     utl::warn FLW 9677 "repair_design stopped on $name (RSZ-3006), strong buffer at its driver, net left out of the repairs"
   }
   fail 9676 "repair_design still stops after 6 tries"

@@ -665,3 +665,34 @@ parasitics, and those of ``trial2r``, ``full1`` and ``final`` from the
 sign-off, all at the slow corner. Hold is the margin that the flow's repair
 reached, or the sign-off's at ff. The overflow of ``final`` is left to the
 detailed router, which ended with 0 violations.
+
+10. Excepted endpoints
+======================
+
+The constraints carry two exceptions in ``func`` mode, both on the two
+reset inputs (``rst_n`` and ``aresetn``): a 5.0 ns maximum delay that
+ignores clock latency, and a false path for hold. Sign-off's exception
+audit counts the endpoints that each exception reaches, and the sum is
+its excepted-endpoint figure. Table 10.1 lists them for run ``release8``,
+read from its final layout with ``report_checks -from`` on each reset port.
+
+.. table:: Table 10.1 Endpoints reached by the reset exceptions, release8
+
+   ==============================================================  =====  =========================================
+   endpoint                                                        count  role
+   ==============================================================  =====  =========================================
+   ``u_control/u_config/u_sync_core_clk/stage1$_DFF_P_/D``         1      first stage of the core reset synchronizer
+   ``u_control/u_config/u_sync_core_aclk/stage1$_DFF_P_/D``        1      first stage, core reset into ``aclk``
+   ``u_control/u_config/u_sync_axi/stage1$_DFF_P_/D``              1      first stage of the AXI reset synchronizer
+   ``u_sync_core_clk/_09_/A``, ``u_sync_core_aclk/_09_/A``,        3      the reset input of each synchronizer's
+   ``u_sync_axi/_09_/A`` (under ``u_control/u_config``)                   clear gate
+   ``eco_diode_*/DIODE``                                           26     antenna diodes on the reset nets
+   ==============================================================  =====  =========================================
+
+Each exception reaches the same 32 endpoints, so the figure is 64. In run
+``release6`` the same six synchronizer endpoints came with 20 diodes, 26
+for each exception and 52 in all. The exceptions did not change between
+the two runs; the ECO's antenna repair put six more diodes on the reset
+nets of ``release8``, and a diode's pin is an input without a check, which
+the audit counts as an endpoint of every exception that reaches it. The
+six more timed endpoints of ``release8`` are the same six diodes.

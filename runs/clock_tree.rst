@@ -251,3 +251,110 @@ clock pins reached up to 196 ps against 150 ps. A leaf may now take
 registers only if it had ``clkbuf_4`` or more before the trim, and gets that
 cell back; leaves that drive register pins keep 0.19 ns at the slow corner
 (0.21 before).
+
+8. Trees laid out whole
+=======================
+
+8.1 Cause
+---------
+
+Table 7.1 and run ``release8`` (commit 38eddcf) name the causes of the skew
+that the trim could not remove. The tree builder's top drove 15 to 23
+branch buffers a net, 0.68 pF at 1.0 to 1.25 ns of slew, so the branch
+inputs already spread by 0.26 ns. Below it every planned level added the
+spread of its own loads, because a set was cut until each part was below
+its limit, which left parts from half the limit to the limit (branch
+delays 0.55 to 0.82 ns, clock gate clones 0.29 to 0.76 ns, leaves of one or
+two registers earliest). On the release8 placement the planned tree read
+1.048 ns on ``clk`` and 0.957 ns on ``aclk`` at the clock-tree stage (ss,
+placement parasitics), and 1.070 and 0.858 ns on the final layout.
+
+8.2 Fix
+-------
+
+``flow/clock_tree.tcl`` now lays out both trees from the port to every
+register and SRAM clock pin, as Section 8.1 of the specification describes,
+and the tree builder is not run (its call logs ``FLW-9659``). Leaves and
+regions are cut into parts of equal load by recursive bisection, the top is
+a binary tree of ``clkbuf_16`` with each branch point halfway between its
+children, and the drivers of each top level are topped up to the level's
+heaviest load with unloaded ``clkinv_8`` inputs. The clock ports moved to
+met3 in the macro lanes, where the trunks start (``FLW-9514``). Leaf nets
+carry no dummy load, so that the trunk rule of Section 7.5.2 of the
+specification still sees them as leaf nets.
+
+8.3 Trials at the clock-tree stage
+----------------------------------
+
+Each trial ran the ORFS cts stage at 4 threads on a copy of a placed
+database and was read with the project's clock report at ss on placement
+parasitics. Trials 1 to 5 used the release8 placement (clock ports still
+met2 pins), trial 6 the placement of the release commit. Table 8.1 gives
+the figures.
+
+.. table:: Table 8.1 Clock-tree stage trials, ss, placement parasitics
+
+   =====  ==============================================  ===============  ===============
+   trial  construction                                    clk skew (ns)    aclk skew (ns)
+   =====  ==============================================  ===============  ===============
+   --     planned tree and tree builder (release8)        1.048            0.957
+   1      equal register counts, dummies to 90% of the    1.189            0.747
+          level's load at every level
+   2      sinks weighed by their spacing                  0.958            0.719
+   3      parts over 1.3 times the target halved          0.482            0.719
+   4      no dummies on leaf nets, small parts merged     0.570            0.739
+   5      merges within 100 um (commit 1783dd1)           0.561            0.562
+   6      met3 ports, per-clock leaf loads, top fan-out   0.489            0.947
+          16, one extra aclk stage (commit 8283b16)
+   7      top levels topped up to their heaviest load     0.471            0.397
+          with ``clkinv_8`` inputs (commit e6965e5)
+   =====  ==============================================  ===============  ===============
+
+Trial 1 showed what the first cut did wrong. Equal register counts left
+leaves of 0.027 to 0.21 pF, because a part of a set spread over the die
+could hold two clusters far apart, and the top-up then added 6,895 dummy
+loads. Weighing each sink by its spacing and halving heavy parts bounded
+the leaves at 0.052 pF (trial 3). Trial 6 moved the ``aclk`` skew back up:
+its top joined the dense configuration registers with the sparse
+statistics port registers, and its bottom drivers carried 0.035 to
+0.19 pF, so the sparse half arrived 0.71 ns later. Topping every top level
+up to its heaviest load took that back out (trial 7).
+
+Table 8.2 gives the arrival at the output of each level in trial 7. The
+top now adds 0.13 ns on ``clk`` and 0.22 ns on ``aclk``, and the leaf level
+adds the most, because its loads are bounded only from above (0.002 to
+0.067 pF): ``clk`` leaves with nine to eleven registers took 0.37 to
+0.54 ns, depending on their wire.
+
+.. table:: Table 8.2 Arrival by level, trial 7, ss, placement parasitics
+
+   ==========  ===================  ===================  ===================  ===================
+   level       clk output (ns)      clk spread (ns)      aclk output (ns)     aclk spread (ns)
+   ==========  ===================  ===================  ===================  ===================
+   trunk       0.43 to 0.83         0                    0.40 to 1.09         0
+   top root    1.427                0                    1.530                0
+   top 1 to 5  1.99 to 4.07         0.006 to 0.134       2.00 to 4.28         0 to 0.219
+   region      4.46 to 4.72         0.258                4.45 to 4.74         0.291
+   leaf        4.78 to 5.25         0.469                4.71 to 5.10         0.396
+   ==========  ===================  ===================  ===================  ===================
+
+8.4 Global routing against extraction
+-------------------------------------
+
+The trees were first judged on global-route parasitics, where run
+``tree1`` (commit c8d0258) read 0.438 ns on ``clk`` and 0.475 ns on
+``aclk`` with an insertion of 2.50 to 3.27 ns. The release8 global route
+read the same way gives 0.487 and 0.281 ns with 2.62 to 3.11 ns, against
+1.070 and 0.858 ns and 4.03 to 5.52 ns on its extracted final layout. The
+global-route estimate thus hides most of the spread that extraction shows,
+while the placement estimate (1.048 and 0.957 ns, 4.59 to 5.64 ns) comes
+close to it, so the trials were judged on the placement estimate.
+
+The two estimates also part on the dummy loads. On the global route of
+the release run ``release9`` (trial 7's tree) ``clk`` read 0.553 ns and
+``aclk`` 1.016 ns, against 0.471 and 0.397 ns on placement parasitics.
+Global routing charges less wire than the placement estimate, so the
+``clkinv_8`` inputs that topped up the light top drivers outweighed the
+wire they stood in for, and the topped-up branches of ``aclk`` arrived up
+to 0.72 ns late at the bottom of its top. Section 8.5 gives the routed
+and extracted tree of that run.

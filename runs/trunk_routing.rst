@@ -166,3 +166,72 @@ made, and no trunk survived a later router run.
   nets, blockages and pin access from its first call in a session.
 * Extraction, LVS and the routing check of sign-off were not run on a
   database with a released trunk.
+
+6. Held wires kept
+==================
+
+6.1 Cause
+---------
+
+Section 5 left the held trunk without its regular wire. Two causes were
+found on a copy of the ``release8`` routed database (``5_route.odb``),
+with every one of its 2,147 clock nets held and the wires of 30 signal
+nets removed, as an ECO round does, and the router run at 4 threads:
+
+* The router drops the regular wire of a special net when it writes its
+  result. ``flow/rules/wire_keep.tcl`` therefore detaches the wire from
+  the net before the router (``dbWire::detach``) and attaches the same
+  wire again afterwards, and it records every path and shape of the wire
+  apart from it.
+* With the wire kept, the router ended with 2,354 markers, 2,344 of them
+  between a held net and another net. At every one of them the real gap
+  was legal: a held met1 segment ended at y = 1,241.92 um and the other
+  net began at 1,242.12 um, while the marker began at 1,241.99 um, 70 nm
+  past the real segment end (150 nm on met3 and met4). The router
+  lengthens a special box of shape type NONE by half its width at each
+  end, and the copied boxes already carried the wire-end extensions, so
+  every held segment was lengthened twice. The copy is now drawn with
+  COREWIRE boxes, which the router takes as drawn.
+
+6.2 Results
+-----------
+
+Table 6.1 gives the router runs on that database (4 threads on five
+cores). The last column is the detailed route alone, of which pin access
+took 3.5 to 4.3 minutes.
+
+.. table:: Table 6.1 Detailed route with the clock nets held, release8 routed database
+
+   ===  ============================  =============  ============================  ======================  ========
+   run  held                          passes         markers by pass               held nets equal         time (s)
+   ===  ============================  =============  ============================  ======================  ========
+   A    2,147, copy as NONE boxes     2              2,389, 2,354                  2,147 of 2,147          494
+   C    2,147, copy as COREWIRE       2              46, 12                        2,147 of 2,147          556
+   D    none                          2              67, 21                        \-                      452
+   E    2,147, copy as COREWIRE       up to 7        46, 12, 0                     2,147 of 2,147          507
+   F    none                          up to 7        67, 21, 9, 0                  \-                      497
+   ===  ============================  =============  ============================  ======================  ========
+
+With the clock nets held the router reached 0 markers one pass earlier
+than without, and every held net came back shape for shape. The compare
+stops the flow when a held net differs from its record or has lost its
+wire. ``flow/trials/trunk/wire_keep_check.tcl`` shows that on the same
+database, once with one segment end of one held net moved by one met4
+pitch and once with the net's wire removed::
+
+  [INFO FLW-9661] wire compare: 2147 of 2147 held nets equal, 0 differ, 0 without wire
+  [WARNING FLW-9662] held net u_control/u_config/u_regs/g_class\[1\].u_gain/g_byte\[0\].byte_clk path differs: item 5 saved {point 2383260 906100} now {point 2383720 906100}
+  [ERROR FLW-9665] 1 held nets differ from their record and 0 have no wire
+  [WARNING FLW-9662] held net u_control/u_config/u_regs/g_class\[1\].u_gain/g_byte\[0\].byte_clk has no wire
+  [ERROR FLW-9665] 0 held nets differ from their record and 1 have no wire
+
+6.3 In the flow
+---------------
+
+The ECO stage holds every clock net that still has its wire through each
+detailed route when ``ACC_ECO_KEEP_CLOCKS`` is 1, so that only the clock
+nets that a round changes are routed again. The switch is off in the
+release flow, because the release run had begun before the hold was
+shown clean; its trial on the release placement is given in Section 6.4.
+The trunk nets are not yet routed alone in ``make route``, so the trunk
+rule stays open with the figure of the release run.
