@@ -474,6 +474,33 @@ proc repair_design_guarded { } {
   fail 9676 "repair_design still stops after 6 tries"
 }
 
+# repair_timing stops (RSZ-3009) where it would put a buffer on a net whose
+# loads are held. The net stays out of the round's repairs, and the repair
+# runs again.
+proc repair_timing_guarded { arguments } {
+  set block [ord::get_db_block]
+  for { set try 1 } { $try <= 6 } { incr try } {
+    set text {}
+    if { ![catch { tee -variable text [list log_cmd repair_timing {*}$arguments] } message] } {
+      return
+    }
+    if { ![regexp {insert_buffer failed on drvr_pin '([^']+)'} $text -> name] } {
+      fail 9678 "repair_timing failed: $message"
+    }
+    set iterm [$block findITerm $name]
+    if { $iterm == "NULL" } {
+      set iterm [$block findITerm [string map {\\ ""} $name]]
+    }
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      fail 9678 "repair_timing stopped on pin $name, which has no net in the block"
+    }
+    [$iterm getNet] setDoNotTouch 1
+    lappend ::guarded_nets [$iterm getNet]
+    utl::warn FLW 9679 "repair_timing stopped on $name (RSZ-3009), its net left out of the repairs"
+  }
+  fail 9678 "repair_timing still stops after 6 tries"
+}
+
 # Clock nets with a wire are held through the next detailed_route
 proc keep_clock_wires { } {
   if { !$::keep_clocks } {
@@ -1040,10 +1067,8 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   if { [llength $sce_pins] > 0 } {
     set_false_path -to $sce_pins
   }
-  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-    {*}$match_footprint -verbose
-  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    {*}$match_footprint -verbose
+  repair_timing_guarded [list -setup -setup_margin $setup_margin -repair_tns 100 {*}$match_footprint -verbose]
+  repair_timing_guarded [list -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$match_footprint -verbose]
   if { [llength $sce_pins] > 0 } {
     unset_path_exceptions -to $sce_pins
   }

@@ -631,6 +631,38 @@ passed before the run was stopped; their values were not kept. Its clock
 and SRAM figures are from the own reports run on a copy of its final
 layout.
 
+8.7 Runs tree1 and tree2
+------------------------
+
+Runs ``tree1`` (commit ``c8d0258``) and ``tree2`` (commit ``8283b16``)
+were ``make signoff SIGNOFF_ARGS=--record`` on clean checkouts with the
+trees laid out whole (``clock_tree.rst``, Section 8). Both were stopped on
+purpose: ``tree1`` in detailed routing, once its global route had shown
+the clock figures of Section 8.4 of that record, and ``tree2`` after its
+clock-tree stage, where ``aclk`` read 0.947 ns on placement parasitics
+(trial 6 of Table 8.1 there), which the next commit took out.
+
+8.8 Run release9, release 1.3
+-----------------------------
+
+Run ``release9`` was ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of commit ``e6965e5`` with an empty build folder. Synthesis,
+floorplan, placement, the clock tree and routing ran from the committed
+files. The ECO stage then stopped at its first ``repair_design``::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_control/u_stats/u_table_a/place8771/A' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_control/u_stats/port0_addr_a\[5\]
+
+The register ``port0_addr_a[5]`` fed its SRAM address driver over a long
+net, and the driver is held during the repairs. Commit ``8e1ab3e`` gives
+such a net a ``buf_8`` at its driver and leaves it out of the round's
+repairs (``eco_repair.rst``, Section 7.8). The same checkout was brought
+forward to ``8e1ab3e`` and ``make signoff SIGNOFF_ARGS=--record`` ran
+again in the same build folder. The stages up to routing kept their
+digests, since none of their inputs differ between the two commits, and
+the ECO stage and all later stages ran at ``8e1ab3e``. The release run is
+therefore not a single pass from an empty folder.
+
 9. Run table
 ============
 

@@ -506,3 +506,23 @@ for the stage). It ended with 6,657 diodes and no antenna violation
 The SRAM column counts pins over the 0.1 ns of the flow's Liberty copy on
 the stage's own extraction: none from the first repair on, against 2 in
 every round of ``release6``.
+
+7.8 Run release9: a held load behind a long net
+-----------------------------------------------
+
+The first pass of run ``release9`` (commit ``e6965e5``) stopped at the
+stage's first ``repair_design``::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_control/u_stats/u_table_a/place8771/A' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_control/u_stats/port0_addr_a\[5\]
+
+``place8771`` is the address driver of an SRAM pin of region table A,
+which the stage holds through the repairs, and the register
+``port0_addr_a[5]`` fed it over a long net on that run's placement. The
+resizer now stops on such a net where it used to pass it by. Commit
+``8e1ab3e`` catches the stop: the net gets a ``buf_8`` at its driver, is
+left out of the rest of the round's repairs, and ``repair_design`` runs
+again (``FLW-9677``). In the second pass the stage went on::
+
+  [WARNING FLW-9677] repair_design stopped on u_control/u_stats/port0_addr_a\[5\] (RSZ-3006), strong buffer at its driver, net left out of the repairs
+  [INFO FLW-9600] 53 nets over a limit after repair_design buffered at the driver

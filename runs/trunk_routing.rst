@@ -225,13 +225,72 @@ pitch and once with the net's wire removed::
   [WARNING FLW-9662] held net u_control/u_config/u_regs/g_class\[1\].u_gain/g_byte\[0\].byte_clk has no wire
   [ERROR FLW-9665] 0 held nets differ from their record and 1 have no wire
 
-6.3 In the flow
+6.3 Trunk routed first and held
+-------------------------------
+
+The scripts in ``flow/trials/trunk/held/`` route the trunk nets alone in
+groups, as Section 4 did, hold every finished net with
+``flow/rules/wire_keep.tcl`` while the next group is routed, and then
+hold the whole trunk through the full detailed route of the rest. They
+were run on a copy of the global route of the release run ``release9``
+(commit ``e6965e5``, clock ports on met3), outside ``make route``, at
+4 threads. That layout has 823 trunk nets (2,080 clock nets), since every
+region driver and clock gate clone now sits on a trunk net of its own.
+Table 6.2 gives the group runs.
+
+.. table:: Table 6.2 Trunk groups on the release9 global route
+
+   ====  =====  ==============  ====================  ===============  ========
+   run   group  within access   shapes beyond access  router markers   time (s)
+   ====  =====  ==============  ====================  ===============  ========
+   1     98     98              0                     0                141
+   2     620    616             3 on 1 net            11 on 3 nets     451
+   3     100    95              0                     13 on 5 nets     464
+   4     11     8               0                     3 on 3 nets      163
+   5     1      0               0                     1 on 1 net       50
+   ====  =====  ==============  ====================  ===============  ========
+
+After each run every held net compared equal (98, 714, 812 and 822 nets),
+and the compliance report on the trunk alone counted 0 shapes beyond pin
+access. Six nets kept router markers after two tries: three only against
+the temporary met2 window blockages, which go with the windows, and three
+against other nets (a met1 short with VSS on ``clock_region_clk_79_net``,
+and met3 spacing and a short between ``aclk`` top nets). Those three lost
+their wires and were left to the full route.
+
+The full route held 820 trunk nets and routed the rest of the block with
+the flow's settings (30 passes, met1 to met4, clocks on met3 and met4) in
+3,250 s. Its markers fell from 48,886 to 0 by the ninth pass, and all 820
+held nets came back shape for shape. Table 6.3 compares the compliance
+report on this result with that on the release run's own route.
+
+.. table:: Table 6.3 Trunk rule on the release9 route, with and without the held trunk
+
+   ==========================================  ===================  ===================
+   figure                                      release9 route       trunk held
+   ==========================================  ===================  ===================
+   trunk shapes below met3 beyond pin access   4,947                32
+   met1 and met2 length of those shapes        6,107 and 9,666 um   26 and 53 um
+   shapes on reserved tracks                   0                    0
+   cells missing their padding                 0                    0
+   router markers at the end                   0                    0
+   ==========================================  ===================  ===================
+
+All 32 shapes are on the three nets that the full route took back. The
+trial stops at the detailed route: antenna repair, fill, the ECO stage,
+extraction, timing, LVS and sign-off were not run on it.
+
+6.4 In the flow
 ---------------
 
-The ECO stage holds every clock net that still has its wire through each
-detailed route when ``ACC_ECO_KEEP_CLOCKS`` is 1, so that only the clock
-nets that a round changes are routed again. The switch is off in the
-release flow, because the release run had begun before the hold was
-shown clean; its trial on the release placement is given in Section 6.4.
-The trunk nets are not yet routed alone in ``make route``, so the trunk
-rule stays open with the figure of the release run.
+Neither step is in the release flow. ``make route`` does not route the
+trunk first, and the ECO stage holds the clock nets only when
+``ACC_ECO_KEEP_CLOCKS`` is 1, which is off, because the release run had
+begun before the hold was shown clean. A trial of the ECO stage with the
+switch on, on the release run's route, stopped on the same RSZ-3006 as
+the release run (ECO record, Section 7.8) and was not run again. The ECO's detailed routes would otherwise
+rebuild the trunk, as Section 5 describes. The trunk rule therefore stays
+open with the figure of the release run, and the next flow change is to
+run the group routing after global routing and keep the trunk held
+through the route and the ECO, with the three nets that kept markers
+routed with their neighbours released.
