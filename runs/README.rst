@@ -648,20 +648,16 @@ clock-tree stage, where ``aclk`` read 0.947 ns on placement parasitics
 Run ``release9`` was ``make signoff SIGNOFF_ARGS=--record`` on a clean
 checkout of commit ``e6965e5`` with an empty build folder. Synthesis,
 floorplan, placement, the clock tree and routing ran from the committed
-files. The ECO stage then stopped at its first ``repair_design``::
-
-  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_control/u_stats/u_table_a/place8771/A' is dont_touch. Cannot insert a buffer.
-  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_control/u_stats/port0_addr_a\[5\]
-
-The register ``port0_addr_a[5]`` fed its SRAM address driver over a long
-net, and the driver is held during the repairs. Commit ``8e1ab3e`` gives
-such a net a ``buf_8`` at its driver and leaves it out of the round's
-repairs (``eco_repair.rst``, Section 7.8). The same checkout was brought
-forward to ``8e1ab3e`` and ``make signoff SIGNOFF_ARGS=--record`` ran
-again in the same build folder. The stages up to routing kept their
-digests, since none of their inputs differ between the two commits, and
-the ECO stage and all later stages ran at ``8e1ab3e``. The release run is
-therefore not a single pass from an empty folder.
+files (57, 77, 668, 194, 115 and 2,243 s at 8 threads). The ECO stage
+then stopped at its first ``repair_design`` (RSZ-3006) on a net into a
+held SRAM driver, and after the fix of commit ``8e1ab3e`` it stopped in
+round 2 in hold repair (RSZ-3009) on another such net, fixed by commit
+``1965b27`` (``eco_repair.rst``, Section 7.8). Each time the same checkout
+was brought forward and ``make signoff SIGNOFF_ARGS=--record`` ran again in
+the same build folder. The stages up to routing kept their digests, since
+none of their inputs differ between the three commits, and the ECO stage
+and all later stages run at ``1965b27``. The release run is therefore not
+a single pass from an empty folder.
 
 9. Run table
 ============

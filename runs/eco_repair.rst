@@ -526,3 +526,29 @@ again (``FLW-9677``). In the second pass the stage went on::
 
   [WARNING FLW-9677] repair_design stopped on u_control/u_stats/port0_addr_a\[5\] (RSZ-3006), strong buffer at its driver, net left out of the repairs
   [INFO FLW-9600] 53 nets over a limit after repair_design buffered at the driver
+
+The second pass then stopped in round 2, in hold repair, on another net
+into a held SRAM driver::
+
+  [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+  [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_ring/stage1_write_data_q\[90\]$_DFF_P_/Q'.
+
+Commit ``1965b27`` treats both repair_timing calls of a round the same
+way: a net on which the resizer stops is left out of the round's repairs,
+and the repair runs again (``FLW-9679``). Round 1 of the second pass is
+given in Table 7.4, with the figures of the stage's own extraction.
+
+.. table:: Table 7.4 ECO round 1 of run release9, second pass
+
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   step         corner  setup (ns)  hold (ns)  slew   cap  fanout  SRAM
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+   before       ss      -0.383      +0.186     1,458  73   1       105
+   before       ff      +4.291      -0.008     0      1    1       50
+   repaired 1   ss      -0.742      +0.212     0      0    0       0
+   repaired 1   ff      +4.098      +0.051     0      0    0       0
+   routed 1     ss      -1.017      +0.121     3      2    0       0
+   routed 1     ff      +4.096      +0.037     0      0    0       0
+   ===========  ======  ==========  =========  =====  ===  ======  ====
+
+Round 1 took 2,998 s at 8 threads and rerouted all 2,080 clock nets.

@@ -18,7 +18,9 @@ clock tree over the floorplan is in `runs/release8_clock_tree.png`. The RTL
 was frozen at commit `e42fc39` and the outline is fixed at 2,597.21 x
 1,738.225 um.
 
-**Release 1.2 is commit `38eddcf`, built by run `release8`. Its `make signoff` gives SIGNOFF PASS** (29 checks passed, none failed or pending). The SRAM address and mask pins now meet the 0.1 ns project figure at every corner. Two of the project's own checks still miss their targets (clock skew, clock trunk layers); each is listed below and in `signoff/pending`, with its three attempts. Release 1.1 (commit `9729373`, run `release6`) was the previous signed-off release.
+**Release 1.2 is commit `38eddcf`, built by run `release8`. Its `make signoff` gives SIGNOFF PASS** (29 checks passed, none failed or pending), and it stays the signed-off release until the release run of 1.3 has finished. Release 1.1 (commit `9729373`, run `release6`) was the previous signed-off release.
+
+**Release 1.3 (clock trees laid out whole, clock pins on met3) is being built by run `release9` at commit `1965b27` and has not finished sign-off at this commit.** Its clock-tree stage, routing and the first ECO round are done; the figures so far are in the section below. Two of the project's own checks still miss their targets (clock skew, clock trunk layers), each listed in `signoff/pending` with four attempts.
 
 ## Targets and results
 
@@ -59,40 +61,73 @@ summary `runs/release8/signoff_summary.txt`; the own checks are those of
 | scan | every chain flushes | 9 chains, 9,028 flops, pass |
 | four-state reset run | no unknown control output | pass |
 
+## Release 1.3 so far
+
+Run `release9` started from a clean checkout of `e6965e5` with an empty
+build folder. Its ECO stage stopped twice on nets into held SRAM drivers
+(RSZ-3006, RSZ-3009); each fix (`8e1ab3e`, `1965b27`) was brought into the
+same checkout and `make signoff` resumed, with the stages up to routing
+kept, since their inputs are the same in all three commits. The run is
+therefore not one pass from an empty folder (`runs/README.rst`, Section 8.8).
+
+| figure | release8 (`38eddcf`) | release9 so far |
+|---|---|---|
+| clock skew at the clock-tree stage, placement parasitics, ss | 1.048 ns `clk`, 0.957 ns `aclk` | 0.471 / 0.397 ns |
+| routed tree in the ECO stage, ss (max RC, derated), after the round-1 trim | 0.989 / 0.836 ns | 0.587 / 0.630 ns |
+| same, after the round-2 reroute | 1.172 / 0.880 ns | 0.624 / 0.683 ns |
+| insertion at the clock-tree stage, placement parasitics, ss | 4.03 to 5.64 ns | 4.71 to 5.25 ns |
+| hold buffers at the clock-tree and global-route stages | 2,086 and 13 | 1,092 and 44 |
+| clock trunk shapes below met3 beyond pin access, before the ECO | 3,620 (final layout) | 4,947 on 823 trunk nets (detailed route); 32 in the trial with the trunk routed first and held |
+
+The trees' construction, trials and the derivation are in
+`runs/clock_tree.rst` (Section 8) and Section 8.1 of the specification;
+the held trunk in `runs/trunk_routing.rst` (Section 6). The skew target of
+250 ps is not reached on the routed tree: the leaf level, whose loads are
+bounded only from above, sets most of what remains, and `aclk`'s early
+registers sit below clock gates, which the trim does not resize.
+
 ## Status
 
 Closed: the specification and interface, with the reset behaviour at the
 ports settled to the cycle, the design review table, the reference model,
 the full RTL at `TAPS` = 2 (frozen at `e42fc39`), the testbench with
 coverage and mutants in CI, the constraints of both modes, the flow to GDS
-with the planned clock tree (trunks from the south and north edges, leaf
-drivers, clock gates cloned per region, a buffer chain at each SRAM clock
-pin), the reserved-track keep-outs, padding, and an ECO stage that extracts
+with clock trees laid out whole by the flow (since `e6965e5`: met3 clock
+pins in the macro lanes, trunks, a balanced binary top, regions behind
+clock gate clones or stand-ins, leaf drivers; release8 was built with the
+planned tree below the tree builder's top), the reserved-track keep-outs,
+padding, and an ECO stage that extracts
 each RC corner as sign-off does, trims the clock trees by cell size on the
 routed wires, moves early registers to later leaves, and repairs in rounds
 until its extraction shows no miss (SRAM address drivers fed too slowly
 get a second driver, and output ports near their slew limit a strong
-buffer), and the hand-off views (`make views`)
+buffer, and nets into held SRAM drivers on which the resizer stops are
+buffered at their driver or left out of the round's repairs), and the
+hand-off views (`make views`)
 with the generated pin order and integration notes. Run `release8` passes the whole sign-off: setup and hold at every corner in both modes, clock-pin slew, the port registers, electrical limits, DRC, LVS, IR drop, antennas, the RTL check, equivalence, gate simulation, crossings and structure. Its own SRAM pin slew report passes at every corner.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-
-- Clock skew is 1.070 ns on `clk` and 0.858 ns on `aclk` at ss (run
-  `release8`), against the specification's 250 ps. Three attempts missed: the stock tree with
-  delay chains (run `final`), the planned tree (run `release4`, 1.171 and
-  1.108 ns read the same way) and the planned tree with the level trim and
-  register moves on the routed tree (run `release6`, 0.973 and 0.976 ns). The tree builder's
-  top feeds the branch buffers at 1.0 to 1.25 ns of slew, the trim can only
-  delay early registers, and the ECO reroutes every clock net after it
-  (`runs/clock_tree.rst`, Section 7). Listed with this figure.
-- 3,620 clock trunk shapes (run `release8`) lie below met3 beyond pin access. Three attempts
-  missed: the global router's clock layer range, the guide rewrite (with
-  its met2 level fixed), and the trunk routed alone and held as special
-  nets, where the router removed the held wires (`runs/trunk_routing.rst`).
-  The ECO's detailed route rebuilds every net from its guide, so it also
-  reroutes every clock net (`runs/eco_repair.rst`, Section 7.3). Listed
-  with this figure.
+- Clock skew is 1.070 ns on `clk` and 0.858 ns on `aclk` at ss in the
+  signed-off release (`release8`), against the specification's 250 ps.
+  The fourth attempt lays the trees out whole (leaves and regions of equal
+  load by recursive bisection, a binary `clkbuf_16` top whose levels are
+  topped up with dummy loads, met3 clock pins, no tree builder): the
+  routed tree of `release9` spreads 0.624 ns on `clk` and 0.683 ns on
+  `aclk` in the ECO stage, against 1.172 and 0.880 ns in `release8`. The
+  leaf level sets most of what remains, and `aclk`'s early registers sit
+  below clock gates, which the trim does not resize (`runs/clock_tree.rst`,
+  Section 8). Listed with the release8 figure until `release9` ends.
+- 3,620 clock trunk shapes (run `release8`) lie below met3 beyond pin
+  access. The fourth attempt moved the clock pins to met3 and made held
+  wires survive the router: it lengthened the special copy of a held wire
+  by half a width (2,354 false markers), and with the copy drawn as drawn
+  the hold is clean. A trial that routed the 823 trunk nets of `release9`
+  first, in groups, and held them through the full detailed route left 32
+  shapes (4,947 without), but neither step is in `make route` or the ECO
+  yet, and an ECO trial with the clock nets held stopped with 18 markers
+  against moved pins (`runs/trunk_routing.rst`, Section 6). Listed with
+  this figure.
 
 Run `release5`, the first through the new ECO stage, failed the clock-pin
 slew at tt (21 pins, worst 196 ps) because moved registers landed on leaves
