@@ -287,8 +287,15 @@ Neither step is in the release flow. ``make route`` does not route the
 trunk first, and the ECO stage holds the clock nets only when
 ``ACC_ECO_KEEP_CLOCKS`` is 1, which is off, because the release run had
 begun before the hold was shown clean. A trial of the ECO stage with the
-switch on, on the release run's route, stopped on the same RSZ-3006 as
-the release run (ECO record, Section 7.8) and was not run again. The ECO's detailed routes would otherwise
+switch on, on the release run's route and with the fix of its first stop
+(ECO record, Section 7.8), held the 1,298 clock nets that round 1 had not
+changed through the first detailed route and got all of them back shape
+for shape, but the router ended with 18 markers, shorts and spacing
+between held leaf nets and the pins of cells that the round had moved or
+resized beside them (``clock_leaf_clk_leaf271_net`` against ``net7904``
+and ``net3410``, for example), and the stage stopped (``FLW-9576``). A
+held net whose neighbours move must be released, which the hold does not
+yet do. The ECO's detailed routes would otherwise
 rebuild the trunk, as Section 5 describes. The trunk rule therefore stays
 open with the figure of the release run, and the next flow change is to
 run the group routing after global routing and keep the trunk held
