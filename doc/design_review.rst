@@ -31,7 +31,7 @@ specification and the test or run that covers it.
      - L0 counted pin to pin with every register listed (specification Table 6.2), L0 = 10, and D = floor(P + 1/2).
      - Bench run ``pitch``: latency on every lane at P = 8, 8.5, 64, 120.5 and 121 with thetaR near +2, and the workload's ``FIGURE latency_over_pitch_cycles``.
    * - R2
-     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after three attempts, and the ECO's detailed route rebuilds every net from its guide, so the finding stays open.
+     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after four attempts, so the finding stays open. The fourth put the clock pins on met3 and kept held wires through the router; a trial that routed the trunk of ``release9`` first and held it through the full route left 32 shapes (4,947 without), and is not yet in the flow.
      - high
      - A net into a clock gate's CLK is trunk. Only nets that drive register or macro clock pins alone are leaves.
      - Compliance report on the routed database, with its failing run on a trunk net moved to met2.
@@ -122,9 +122,9 @@ the current design.
    * - R1
      - Bench run ``pitch`` passes at commit ``e42fc39``, and the workload prints a latency of D + 10.
    * - R2
-     - Compliance report of run ``release4`` (commit ``7deb5c7``, release 1.0), with its failing case on a trunk net moved to met2: 3,093 trunk shapes below met3 beyond 2 um of a pin remain after three attempts, so the finding stays open.
+     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after four attempts, so the finding stays open (trunk-first trial on ``release9``: 32 shapes).
    * - R3
-     - Run ``release4``: 0 block shapes on reserved tracks, detailed route and ECO with 0 violations, 414,168 um interrupted over 1,040 spans (listed in the integration notes). Face extensions are 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``.
+     - Run ``release8``: 0 block shapes on reserved tracks, detailed route and ECO with 0 violations, 414,168 um interrupted over 1,040 spans (listed in the integration notes). Face extensions are 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``. The met3 clock pins of ``release9`` stand 1.84 um from the nearest reserved track.
    * - R4
      - Bench run ``regions`` passes at commit ``e42fc39``.
    * - R5
@@ -136,9 +136,9 @@ the current design.
    * - R8
      - Bench run ``phase`` passes at commit ``e42fc39``.
    * - R9
-     - No RSZ-0090 in run ``release4``. Each SRAM input has a driver of its own, kept out of the repairs. The address and mask pins are at most 0.106 ns at ss (1 of 24 over the 0.1 ns project figure) and 0.066 ns at tt. Sign-off holds them to the design limit of 1.5 ns, because the SDC cannot limit a pin, and its electrical check fails at ss on 6 pins elsewhere in the block, worst 1.518 ns.
+     - No RSZ-0090 in run ``release8``. Each SRAM input has a driver of its own, kept out of the repairs. The address and mask pins are at most 0.093 ns at ss (0 of 24 over the 0.1 ns project figure), 0.054 ns at tt and 0.039 ns at ff, and the electrical check of sign-off passes at every corner. In ``release9`` the resizer stopped on nets into the held drivers (RSZ-3006, RSZ-3009); such a net now gets a buffer at its driver or stays out of the round's repairs.
    * - R10
-     - Run ``release4`` meets setup at ss (+1.083 ns worst) and hold at every corner (+0.061 ns at ff) after extraction, macro pin paths included.
+     - Run ``release8`` meets setup at ss (+1.229 ns worst) and hold at every corner (+0.039 ns at ff) after extraction, macro pin paths included.
    * - C1
      - Bench run ``resets`` passes at commit ``b32c463`` (sign-off run ``bench_b32c463``), with the flag outputs checked to the cycle at each reset, and the crossings check of run ``final`` passes in both modes.
    * - C2
