@@ -599,7 +599,9 @@ Release 1.0 of the block was commit ``7deb5c7``, built and checked by run
 ``release4``, and not signed off. Release 1.1 was commit ``9729373``, built
 and checked by run ``release6`` and signed off. Release 1.2 is commit
 ``38eddcf``, built and checked by run ``release8``. It is signed off
-(SIGNOFF PASS). Its open items stand with
+(SIGNOFF PASS). Release 1.3, with the clock trees of Section 8.1 and the
+clock pins of Section 7.3, is built by run ``release9`` at commit
+``1965b27``, and the README gives its state. The open items stand with
 their figures in the README and in the pending list of the sign-off
 configuration.
 
