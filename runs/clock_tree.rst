@@ -358,3 +358,39 @@ Global routing charges less wire than the placement estimate, so the
 wire they stood in for, and the topped-up branches of ``aclk`` arrived up
 to 0.72 ns late at the bottom of its top. Section 8.5 gives the routed
 and extracted tree of that run.
+
+8.5 Release run
+---------------
+
+Run ``release9`` built the trees of trial 7 on a clean placement and took
+them through routing, the ECO stage with its level trim, and sign-off
+(``README.rst`` of the run records, Section 8.8). Table 8.3 gives the
+ECO stage's own figures of the routed tree at the slow corner (maximum
+RC, derated) beside those of ``release8``.
+
+.. table:: Table 8.3 Routed tree in the ECO stage, ss, maximum RC
+
+   ==========================  ===========================  ===========================
+   step                        release8, clk / aclk (ns)    release9, clk / aclk (ns)
+   ==========================  ===========================  ===========================
+   routed tree                 4.480 - 5.606 / 3.962 -      4.634 - 5.612 / 4.738 -
+                               4.996                        5.396
+   spread                      1.126 / 1.034                0.978 / 0.658
+   after the trim, round 1     4.550 - 5.539 / 4.099 -      5.019 - 5.606 / 4.759 -
+                               4.935                        5.389
+   spread                      0.989 / 0.836                0.587 / 0.630
+   rerouted, round 2           4.450 - 5.622 / 4.081 -      4.962 - 5.586 / 4.737 -
+                               4.961                        5.420
+   spread                      1.172 / 0.880                0.624 / 0.683
+   drivers trimmed, moves      699 and 23, 30 registers     456 and 3, none
+   hold buffers, cts/grt/ECO   2,086 / 13 / 51              1,092 / 44 / 3
+   ==========================  ===========================  ===========================
+
+On the routed tree the trim slowed 132 light ``clk`` drivers and took its
+spread from 0.978 to 0.587 ns. It resized 324 ``aclk`` drivers, but the
+early end of ``aclk`` moved by only 0.02 ns. Most of its registers sit
+two cells below a clock gate of eight registers (one leaf each), and the
+trim does not resize the gates; why their leaves were not slowed further
+was not traced. The reroute of round 2 moved both trees by
+up to 0.06 ns. The tree needed about half the hold buffers of
+``release8``.
