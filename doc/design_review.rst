@@ -31,7 +31,7 @@ specification and the test or run that covers it.
      - L0 counted pin to pin with every register listed (specification Table 6.2), L0 = 10, and D = floor(P + 1/2).
      - Bench run ``pitch``: latency on every lane at P = 8, 8.5, 64, 120.5 and 121 with thetaR near +2, and the workload's ``FIGURE latency_over_pitch_cycles``.
    * - R2
-     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after four attempts, so the finding stays open. The fourth put the clock pins on met3 and kept held wires through the router; a trial that routed the trunk of ``release9`` first and held it through the full route left 32 shapes (4,947 without), and is not yet in the flow.
+     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after four attempts, so the finding stays open. The fourth put the clock pins on met3 and kept held wires through the router; a trial that routed the trunk of ``release9`` first and held it through the full route left 32 shapes (4,947 without), and is not yet in the flow; the final layout of ``release9`` has 5,631.
      - high
      - A net into a clock gate's CLK is trunk. Only nets that drive register or macro clock pins alone are leaves.
      - Compliance report on the routed database, with its failing run on a trunk net moved to met2.

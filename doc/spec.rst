@@ -600,8 +600,9 @@ Release 1.0 of the block was commit ``7deb5c7``, built and checked by run
 and checked by run ``release6`` and signed off. Release 1.2 is commit
 ``38eddcf``, built and checked by run ``release8``. It is signed off
 (SIGNOFF PASS). Release 1.3, with the clock trees of Section 8.1 and the
-clock pins of Section 7.3, is built by run ``release9`` at commit
-``1965b27``, and the README gives its state. The open items stand with
+clock pins of Section 7.3, was built by run ``release9`` at commit
+``1965b27`` and is not signed off (clock-pin slew at tt and one hold path
+in ``shift`` mode); the README gives its figures. The open items stand with
 their figures in the README and in the pending list of the sign-off
 configuration.
 

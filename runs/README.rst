@@ -656,8 +656,49 @@ round 2 in hold repair (RSZ-3009) on another such net, fixed by commit
 was brought forward and ``make signoff SIGNOFF_ARGS=--record`` ran again in
 the same build folder. The stages up to routing kept their digests, since
 none of their inputs differ between the three commits, and the ECO stage
-and all later stages run at ``1965b27``. The release run is therefore not
-a single pass from an empty folder.
+and all later stages ran at ``1965b27`` (ECO 4,685 s in two rounds,
+finishing 173 s). The release run is therefore not a single pass from an
+empty folder.
+
+Its sign-off results are in ``release9/signoff_summary.txt``: SIGNOFF
+FAIL, 27 checks passed and two failed. The clocks check failed the
+clock-pin slew at tt (239 ps at ``g_lane[7].u_lane/centre_q[10]``, 449 of
+9,028 register clock pins over 150 ps; a read of the final layout with
+the typical extraction found every pin over 150 ps behind a ``clkbuf_4``
+leaf, that is behind a leaf that the trim had not resized, so the cause is
+the leaf load of 0.040 pF, up to 0.067 pF after merges, which the earlier
+0.032 pF target kept under the limit), and the slack check failed hold
+in ``shift`` mode on one path, ``aresetn`` to the first stage of the AXI
+reset synchronizer (-0.078 ns at ss, -0.102 ns at tt, -0.095 ns at ff),
+which ``func`` mode excepts for hold and the flow, which repairs with the
+``func`` constraints, does not see. Setup improved to +1.771 ns, and DRC,
+LVS, antennas, electrical limits, IR drop and the rest passed. ``make
+check-final`` gave a clock skew of 0.640 ns on ``clk`` and 0.671 ns on
+``aclk`` at ss (0.241 and 0.222 ns at ff), 0 of 24 SRAM pins over 0.1 ns,
+5,631 trunk shapes below met3 on 823 trunk nets, 0 shapes on reserved
+tracks and 0 cells missing their padding, and passed utilization (49.3%),
+scan shift and the four-state reset run. Release 1.3 is therefore not
+signed off, and release 1.2 stays the signed-off release.
+
+.. table:: Table 8.5 Release8 and release9 at the slow corner unless noted
+
+   ==================================  ===================  ====================
+   figure                              release8 (38eddcf)   release9 (1965b27)
+   ==================================  ===================  ====================
+   setup slack, worst mode and corner  +1.229 ns            +1.771 ns
+   hold slack, worst                   +0.039 ns (ff)       -0.102 ns (tt, shift)
+   clock-pin slew at tt                135 ps (0 pins)      239 ps (449 pins)
+   clock skew, own report, clk / aclk  1.070 / 0.858 ns     0.640 / 0.671 ns
+   clock skew at ff, clk / aclk        0.415 / 0.311 ns     0.241 / 0.222 ns
+   slew misses at ss (sign-off)        0                    0
+   SRAM address and mask pins, worst   0.093 ns (0 of 24)   0 of 24 over
+   DRC, LVS                            clean, clean         clean, clean
+   power                               109.1 mW             116.4 mW
+   trunk shapes below met3             3,620                5,631
+   excepted endpoints                  64                   14
+   sign-off                            PASS                 FAIL (clocks, slack)
+   ==================================  ===================  ====================
+
 
 9. Run table
 ============
@@ -683,6 +724,9 @@ slack at the fast corner where the flow reported it.
    release6  2     GDS, sign-off      +1.223      0          +0.048      0         0      \-
    release7  2     GDS, sign-off      passed      0          passed      0         \-     \-
    release8  2     GDS, sign-off      +1.229      0          +0.039      0         0      \-
+   tree1     2     detailed route     \-          \-         \-          \-        \-     \-
+   tree2     2     clock tree         \-          \-         \-          \-        \-     \-
+   release9  2     GDS, sign-off      +1.771      0          -0.102      0         0      \-
    ========  ====  =================  ==========  =========  ==========  ========  =====  ==============
 
 The area is that of the cells and macros, as the flow reports it after the
@@ -723,4 +767,6 @@ for each exception and 52 in all. The exceptions did not change between
 the two runs; the ECO's antenna repair put six more diodes on the reset
 nets of ``release8``, and a diode's pin is an input without a check, which
 the audit counts as an endpoint of every exception that reaches it. The
-six more timed endpoints of ``release8`` are the same six diodes.
+six more timed endpoints of ``release8`` are the same six diodes. In run
+``release9`` the figure fell to 14, seven for each exception: the six
+synchronizer endpoints and one more, which was not traced.

@@ -394,3 +394,35 @@ trim does not resize the gates; why their leaves were not slowed further
 was not traced. The reroute of round 2 moved both trees by
 up to 0.06 ns. The tree needed about half the hold buffers of
 ``release8``.
+
+Table 8.4 gives the final layout of ``release9``, read with the project's
+clock report (ss with maximum RC, ff with minimum RC), the integration
+notes (mean arrival, ss), sign-off's clocks check (tt) and sign-off's power
+instance list (clock cells: every cell that drives a clock net or loads
+one without an output).
+
+.. table:: Table 8.4 Clock trees on the final layout, release8 and release9
+
+   ======================================  ===========================  ===========================
+   figure                                  release8 (38eddcf)           release9 (1965b27)
+   ======================================  ===========================  ===========================
+   skew at ss, clk / aclk                  1.070 / 0.858 ns             0.640 / 0.671 ns
+   insertion at ss, clk                    4.53 to 5.60 ns              4.96 to 5.60 ns
+   insertion at ss, aclk                   (not kept)                   4.75 to 5.42 ns
+   skew at ff, clk / aclk                  0.415 / 0.311 ns             0.241 / 0.222 ns
+   mean arrival at ss, clk / aclk          4.977 / 4.265 ns             4.983 / 4.612 ns
+   clock-pin slew at tt                    135 ps, 0 pins over          239 ps, 449 pins over
+   hold buffers (cts, grt, ECO)            2,086, 13, 51                1,092, 44, 3
+   clock cells, of them dummy loads        2,496, 351                   5,634, 3,556
+   clock cell power (of the total)         14.4 mW (109.1 mW)           21.4 mW (116.4 mW)
+   ======================================  ===========================  ===========================
+
+The skew fell by 0.43 ns on ``clk`` and 0.19 ns on ``aclk`` but stays
+above 250 ps, and ``aclk`` now arrives 0.37 ns before ``clk`` on the
+mean, against 0.71 ns. The heavier leaves that shortened the tree broke
+the clock-pin slew at tt: every pin over 150 ps sits behind an unresized
+``clkbuf_4`` leaf, whose load the construction allows up to 1.2 times
+0.040 pF and the merges beyond it. The dummy loads, about 3,400 cells,
+cost 3.4 mW. The next tree needs leaves of at most 0.032 pF, or a larger
+leaf cell where the load is high, and a leaf level balanced from below as
+well as from above.

@@ -552,3 +552,12 @@ given in Table 7.4, with the figures of the stage's own extraction.
    ===========  ======  ==========  =========  =====  ===  ======  ====
 
 Round 1 took 2,998 s at 8 threads and rerouted all 2,080 clock nets.
+
+Round 2 of that pass stopped once more on RSZ-3009 and went on
+(``FLW-9679``); it ended with no slew, capacitance or fanout miss at
+either corner in 1,482 s, so the stage stopped after two rounds (4,685 s
+at 8 threads), with the stage's own setup figure at -1.870 ns at ss and
+hold at +0.042 ns at ff (``release9/eco_rounds.txt``). Sign-off put setup
+at +1.771 ns. The stage's own setup figure was below sign-off's in
+``release8`` too (-0.517 against +1.229 ns); the difference was not
+traced. The run ended with 6,138 diodes and no antenna violation.

@@ -18,9 +18,9 @@ clock tree over the floorplan is in `runs/release8_clock_tree.png`. The RTL
 was frozen at commit `e42fc39` and the outline is fixed at 2,597.21 x
 1,738.225 um.
 
-**Release 1.2 is commit `38eddcf`, built by run `release8`. Its `make signoff` gives SIGNOFF PASS** (29 checks passed, none failed or pending), and it stays the signed-off release until the release run of 1.3 has finished. Release 1.1 (commit `9729373`, run `release6`) was the previous signed-off release.
+**Release 1.2 is commit `38eddcf`, built by run `release8`. Its `make signoff` gives SIGNOFF PASS** (29 checks passed, none failed or pending), and it stays the signed-off release. The flow at the head of `main` is that of release 1.3, which fails sign-off as described below. Release 1.1 (commit `9729373`, run `release6`) was the previous signed-off release.
 
-**Release 1.3 (clock trees laid out whole, clock pins on met3) is being built by run `release9` at commit `1965b27` and has not finished sign-off at this commit.** Its clock-tree stage, routing and the first ECO round are done; the figures so far are in the section below. Two of the project's own checks still miss their targets (clock skew, clock trunk layers), each listed in `signoff/pending` with four attempts.
+**Release 1.3 (clock trees laid out whole, clock pins on met3) was built by run `release9` at commit `1965b27` and is not signed off: SIGNOFF FAIL**, 27 checks passed, two failed. The clocks check failed the clock-pin slew at tt (239 ps, 449 of 9,028 pins over 150 ps, all behind heavy `clkbuf_4` leaves), and the slack check failed hold in `shift` mode on one path, `aresetn` into the AXI reset synchronizer (-0.102 ns at tt). Its own clock skew is 0.640 ns on `clk` and 0.671 ns on `aclk` at ss (1.070 and 0.858 ns in release8). Two own checks still miss their targets (clock skew, clock trunk layers), each listed in `signoff/pending` with four attempts. The release run is not one pass from an empty folder (see below).
 
 ## Targets and results
 
@@ -61,30 +61,44 @@ summary `runs/release8/signoff_summary.txt`; the own checks are those of
 | scan | every chain flushes | 9 chains, 9,028 flops, pass |
 | four-state reset run | no unknown control output | pass |
 
-## Release 1.3 so far
+## Release 1.3
 
 Run `release9` started from a clean checkout of `e6965e5` with an empty
 build folder. Its ECO stage stopped twice on nets into held SRAM drivers
 (RSZ-3006, RSZ-3009); each fix (`8e1ab3e`, `1965b27`) was brought into the
-same checkout and `make signoff` resumed, with the stages up to routing
-kept, since their inputs are the same in all three commits. The run is
-therefore not one pass from an empty folder (`runs/README.rst`, Section 8.8).
+same checkout and `make signoff SIGNOFF_ARGS=--record` resumed, with the
+stages up to routing kept, since their inputs are the same in all three
+commits. The run is therefore not one pass from an empty folder
+(`runs/README.rst`, Section 8.8). Its sign-off summary is
+`runs/release9/signoff_summary.txt`; its layout and clock tree pictures
+are `runs/release9_layout.png` and `runs/release9_clock_tree.png`; the
+integration notes' generated tables come from it. `runs/signoff.csv`
+holds its figures.
 
-| figure | release8 (`38eddcf`) | release9 so far |
+| figure | release8 (`38eddcf`) | release9 (`1965b27`) |
 |---|---|---|
-| clock skew at the clock-tree stage, placement parasitics, ss | 1.048 ns `clk`, 0.957 ns `aclk` | 0.471 / 0.397 ns |
-| routed tree in the ECO stage, ss (max RC, derated), after the round-1 trim | 0.989 / 0.836 ns | 0.587 / 0.630 ns |
-| same, after the round-2 reroute | 1.172 / 0.880 ns | 0.624 / 0.683 ns |
-| insertion at the clock-tree stage, placement parasitics, ss | 4.03 to 5.64 ns | 4.71 to 5.25 ns |
-| hold buffers at the clock-tree and global-route stages | 2,086 and 13 | 1,092 and 44 |
-| clock trunk shapes below met3 beyond pin access, before the ECO | 3,620 (final layout) | 4,947 on 823 trunk nets (detailed route); 32 in the trial with the trunk routed first and held |
+| sign-off | PASS (29 checks) | FAIL (27 passed; clocks, slack) |
+| setup, worst | +1.229 ns | +1.771 ns |
+| hold, worst | +0.039 ns (ff) | -0.102 ns (tt, shift, `aresetn`) |
+| clock-pin slew at tt | 135 ps, 0 pins over | 239 ps, 449 pins over |
+| clock skew at ss, own report | 1.070 ns `clk`, 0.858 ns `aclk` | 0.640 / 0.671 ns |
+| clock skew at ff | 0.415 / 0.311 ns | 0.241 / 0.222 ns |
+| insertion at ss, `clk` / `aclk` | 4.53 to 5.60 ns / not kept | 4.96 to 5.60 / 4.75 to 5.42 ns |
+| mean arrival at ss, `clk` / `aclk` (integration notes) | 4.977 / 4.265 ns | 4.983 / 4.612 ns |
+| hold buffers (cts, grt, ECO) | 2,086, 13, 51 | 1,092, 44, 3 |
+| clock cells (dummy loads), their power | 2,496 (351), 14.4 mW | 5,634 (3,556), 21.4 mW |
+| power, IR drop | 109.1 mW | 116.4 mW, passed |
+| clock trunk shapes below met3 | 3,620 | 5,631 (823 trunk nets); 32 in the trunk-first trial |
+| reserved-track shapes, padding misses | 0, 0 | 0, 0 |
+| SRAM address and mask pins over 0.1 ns | 0 of 24 | 0 of 24 |
 
-The trees' construction, trials and the derivation are in
-`runs/clock_tree.rst` (Section 8) and Section 8.1 of the specification;
-the held trunk in `runs/trunk_routing.rst` (Section 6). The skew target of
-250 ps is not reached on the routed tree: the leaf level, whose loads are
-bounded only from above, sets most of what remains, and `aclk`'s early
-registers sit below clock gates, which the trim does not resize.
+The trees' construction, trials and derivation are in `runs/clock_tree.rst`
+(Section 8) and Section 8.1 of the specification; the held trunk in
+`runs/trunk_routing.rst` (Section 6). Both sign-off failures have a known
+cause: the leaf load was raised from 0.032 to 0.040 pF (up to 0.067 pF
+after merges) to shorten the tree, and the `aresetn` hold path in `shift`
+mode is excepted only in `func`, with which the flow repairs. Neither is
+fixed in the flow at this commit.
 
 ## Status
 
@@ -117,9 +131,10 @@ Open, each in `signoff/pending` with its figure and cause:
   `aclk` in the ECO stage, against 1.172 and 0.880 ns in `release8`. The
   leaf level sets most of what remains, and `aclk`'s early registers sit
   below clock gates, which the trim does not resize (`runs/clock_tree.rst`,
-  Section 8). Listed with the release8 figure until `release9` ends.
-- 3,620 clock trunk shapes (run `release8`) lie below met3 beyond pin
-  access. The fourth attempt moved the clock pins to met3 and made held
+  Section 8). Run `release9` gave 0.640 and 0.671 ns on its final layout
+  but failed sign-off on clock-pin slew at tt. Listed with these figures.
+- 3,620 clock trunk shapes (run `release8`; 5,631 on 823 trunk nets in
+  `release9`) lie below met3 beyond pin access. The fourth attempt moved the clock pins to met3 and made held
   wires survive the router: it lengthened the special copy of a held wire
   by half a width (2,354 false markers), and with the copy drawn as drawn
   the hold is clean. A trial that routed the 823 trunk nets of `release9`
