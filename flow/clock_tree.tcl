@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] rules padding.tcl]
 # ----------------------------------------------------------------------
 
 # ORFS sources this hook inside a procedure.
-global merge_reach load_cap top_quantile top_dummy_limit leaf_load leaf_window leaf_master top_master top_up_quantile dummy_limit top_span top_levels top_edges
+global merge_reach load_cap top_quantile top_dummy_limit leaf_load leaf_window leaf_masters leaf_cell_count top_master top_up_quantile dummy_limit top_span top_levels top_edges
 
 set roots             {clk aclk}
 set leaf_load         {clk 0.040 aclk 0.016}
@@ -18,7 +18,16 @@ set region_load       {clk 0.035 aclk 0.0}
 set leaf_window       50.0
 set region_window     100.0
 set top_window        200.0
-set leaf_cell         sky130_fd_sc_hd__clkbuf_4
+# Leaf driver by the part's estimated load (pins and Steiner wire, pF):
+# the first cell whose bound the load does not exceed. On the routed
+# release9 layout, clkbuf_4 leaves up to 0.030 pF kept the register clock
+# pins within 142 ps at tt, and every pin over 150 ps sat behind a
+# clkbuf_4 leaf of more than that. On the placement estimate at tt, the
+# clkbuf_8 leaves of 0.050 to 0.055 pF reached 134 to 152 ps, so heavier
+# leaves take a clkbuf_16. A clkbuf_8 at twice the load has about the
+# delay of a clkbuf_4, so the heavy leaves, the late ones, come closer to
+# the rest.
+set leaf_cells        {0.030 sky130_fd_sc_hd__clkbuf_4 0.045 sky130_fd_sc_hd__clkbuf_8 1e9 sky130_fd_sc_hd__clkbuf_16}
 set stand_in_cell     sky130_fd_sc_hd__clkbuf_4
 set top_cell          sky130_fd_sc_hd__clkbuf_16
 set trunk_cell        sky130_fd_sc_hd__clkbuf_16
@@ -335,7 +344,11 @@ proc top_up { drivers master { quantile {} } { limit {} } } {
 # port's own net (free registers) or a clock gate's output.
 set dummy_master    [$db findMaster $dummy_cell]
 set top_dummy       [$db findMaster $top_dummy_cell]
-set leaf_master     [$db findMaster $leaf_cell]
+set leaf_masters    {}
+foreach { bound cell } $leaf_cells {
+  lappend leaf_masters $bound [$db findMaster $cell]
+}
+set leaf_cell_count {}
 set stand_in_master [$db findMaster $stand_in_cell]
 set top_master      [$db findMaster $top_cell]
 set trunk_master    [$db findMaster $trunk_cell]
@@ -374,7 +387,7 @@ foreach port $roots {
 # ----------------------------------------------------------------------
 
 # Every set is cut into parts of one leaf's register load, each driven by
-# a clkbuf_4 at its centroid.
+# a clock buffer at its centroid, sized by the load (leaf_cells).
 # A part of one or two registers at the edge of a set joins the nearest
 # part of the same set within merge_reach. Leaf nets get no dummy loads, so that they stay
 # nets of register pins only.
@@ -430,8 +443,15 @@ proc drive_leaves { net items prefix leaf_load } {
   set leaves {}
   set index 0
   foreach part [merge_small [cap_parts [bisect $items $parts] [expr { $::load_cap * $leaf_load }]] 2] {
-    set inst [drive_items $::leaf_master "${prefix}_leaf$index" [list A $net] $part]
-    lappend leaves [list $inst [items_load [items_of [item_iterms $part]]]]
+    set part_load [items_load [items_of [item_iterms $part]]]
+    foreach { bound master } $::leaf_masters {
+      if { $part_load <= $bound } {
+        break
+      }
+    }
+    dict incr ::leaf_cell_count [$master getName]
+    set inst [drive_items $master "${prefix}_leaf$index" [list A $net] $part]
+    lappend leaves [list $inst $part_load]
     incr index
   }
   return $leaves
@@ -448,8 +468,9 @@ foreach port $roots {
   }
   set loads [lsort -real [lmap entry $leaves { lindex $entry 1 }]]
   dict set leaf_count $port [llength $leaves]
-  utl::info FLW 9655 [format "%s: %d leaf drivers, load %.4f to %.4f pF, median %.4f pF" \
-    $port [llength $leaves] [lindex $loads 0] [lindex $loads end] [lindex $loads [expr { [llength $loads] / 2 }]]]
+  utl::info FLW 9655 [format "%s: %d leaf drivers, load %.4f to %.4f pF, median %.4f pF, cells %s" \
+    $port [llength $leaves] [lindex $loads 0] [lindex $loads end] [lindex $loads [expr { [llength $loads] / 2 }]] $leaf_cell_count]
+  set leaf_cell_count {}
 }
 
 # ----------------------------------------------------------------------

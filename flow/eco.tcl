@@ -91,6 +91,69 @@ proc read_constraints { } {
   set_propagated_clock [all_clocks]
 }
 
+# Sign-off times the reset ports in shift mode as inputs, with a minimum
+# delay of zero at the mean clock arrival (the register clock pin that
+# at_mean_arrival names) and without the hold exception that the func
+# constraints give them. Run release9 missed hold there by 0.102 ns at
+# tt (aresetn into u_sync_axi/stage1). The repairs run on the func
+# constraints, so each round times these paths as shift mode does and
+# puts a delay cell before each endpoint within the hold margin; the func
+# constraints are then set back.
+set reset_clocks     {rst_n clk aresetn aclk}
+set reset_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set reset_passes     4
+
+proc reset_hold_ends { resets } {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -from $resets -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $::hold_margin] {
+    set pin [get_property $path_end endpoint]
+    dict set ends [get_full_name $pin] [get_property $path_end slack]
+  }
+  return $ends
+}
+
+proc reset_shift_hold { } {
+  set resets [get_ports [dict keys $::reset_clocks]]
+  unset_path_exceptions -hold -from $resets
+  dict for { port clock } $::reset_clocks {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports $port]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set ends [reset_hold_ends $resets]
+  utl::info FLW 9680 "reset ports on shift-mode timing: [dict size $ends] endpoints within the hold margin of $::hold_margin ns: $ends"
+  for { set pass 0 } { $pass < $::reset_passes && [dict size $ends] > 0 } { incr pass } {
+    dict for { name slack } $ends {
+      set pin [sta::find_pin $name]
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if { $inst == "NULL" || ![[$inst getMaster] isSequential] } {
+        fail 9681 "reset hold endpoint $name is not a register pin"
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $::reset_delay_cell -load_pins $pin \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name reset_hold_delay -net_name reset_hold_net
+      incr added
+    }
+    # New nets have no wire until the round is routed, which times them
+    # early: on the safe side for hold.
+    set ends [reset_hold_ends $resets]
+  }
+  set worst [expr { [dict size $ends] > 0 ? [tcl::mathfunc::min {*}[dict values $ends]] : 0 }]
+  if { [dict size $ends] > 0 } {
+    utl::warn FLW 9682 "reset ports on shift-mode timing: $added delay cells, [dict size $ends] endpoints left within the margin (worst $worst ns)"
+  } else {
+    utl::info FLW 9682 "reset ports on shift-mode timing: $added delay cells, no endpoint left within the margin"
+  }
+  dict for { port clock } $::reset_clocks {
+    set_input_delay 0.0 -clock $clock [get_ports $port]
+  }
+  set_false_path -hold -from $resets
+  return $added
+}
+
 # Pins over a limit, with the SRAM address and mask pins counted apart.
 # The flow's Liberty copy holds those to 0.1 ns, sign-off to 1.5 ns.
 proc violators { check corner { sram 0 } } {
@@ -1069,6 +1132,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   }
   repair_timing_guarded [list -setup -setup_margin $setup_margin -repair_tns 100 {*}$match_footprint -verbose]
   repair_timing_guarded [list -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$match_footprint -verbose]
+  reset_shift_hold
   if { [llength $sce_pins] > 0 } {
     unset_path_exceptions -to $sce_pins
   }
