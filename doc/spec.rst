@@ -925,8 +925,9 @@ Table 8.1 from the port down.
                                       at the centroid of its regions
    region      ``sdlclkp_4`` clone    at the centroid of its leaves, about 0.035 pF
                or ``clkbuf_4``        on ``clk``; one leaf each on ``aclk``
-   leaf        ``clkbuf_4``           at the centroid of its registers, 0.040 pF on
-                                      ``clk`` and 0.016 pF on ``aclk``
+   leaf        ``clkbuf_4``,          at the centroid of its registers, 0.040 pF on
+               ``clkbuf_8`` or        ``clk`` and 0.016 pF on ``aclk``; the cell by
+               ``clkbuf_16``          the leaf's own load
    ==========  =====================  ==============================================
 
 A load is counted as its pins plus 0.18 fF/um of wire over a Steiner
@@ -941,6 +942,15 @@ halved again, and a part of one or two registers joins the nearest part
 of its set within 100 um. The sixteen SRAM clock pins weigh 6.9 fF each and
 take their place among the free registers, so each sits on a leaf at the
 same depth as the registers.
+
+Each leaf driver is sized by its own estimated load: a ``clkbuf_4`` up to
+0.030 pF, a ``clkbuf_8`` up to 0.045 pF and a ``clkbuf_16`` above. The
+bisection bounds a leaf's load only from above, and the cap and the merges
+leave leaves of up to 0.067 pF; behind a ``clkbuf_4`` such a leaf reached
+244 ps at tt, against the 150 ps of the clock slew limit. A ``clkbuf_4``
+at 0.030 pF gives at most about 140 ps at tt, and a ``clkbuf_8`` at twice
+a ``clkbuf_4``'s load has about its delay, so the sizing also narrows the
+spread of the leaf level.
 
 The leaves of a clock gate are cut into regions of equal load in the same
 way, each behind a clone of the gate that latches the same enable and test
@@ -965,7 +975,8 @@ its trunk carries one more stage.
 
 The expected delays at the slow corner follow from the loads that the
 construction leaves, with a sensitivity of 1.3 ns/pF for ``clkbuf_16`` and
-3.5 to 3.7 ns/pF for ``clkbuf_4`` and ``sdlclkp_4``, and are given in
+3.5 to 3.7 ns/pF for ``clkbuf_4`` and ``sdlclkp_4`` (2.0 ns/pF for
+``clkbuf_8``), and are given in
 Table 8.2. The placement estimate charges clock wire at the met3 value of
 the platform and comes within 0.1 ns of the extracted insertion of the
 routed tree, while global-route parasitics give about 40% less, so the
@@ -979,7 +990,7 @@ figures are on the placement estimate.
    trunk       0.10 to 0.17        0.35 to 0.45     0
    top         0.13 to 0.22        0.45 to 0.60     0.03 to 0.07 a level
    region      0.029 to 0.042      0.45 to 0.55     0.05 to 0.10
-   leaf        0.002 to 0.048      0.30 to 0.47     up to 0.17
+   leaf        0.002 to 0.067      0.30 to 0.42     up to 0.12
    ==========  ==================  ===============  ======================
 
 This gives an insertion delay of about 4.8 ns on ``clk`` and 4.9 ns on
@@ -1012,6 +1023,14 @@ gates and dummy loads only (a trunk net). Before timing repair the cts
 stage gives any clock pins that it finds on a trunk net a leaf buffer of
 their own. The port budgets are computed from the mean clock arrival at the
 port registers once the tree is built, and repair follows.
+
+The repairs run on the ``func`` constraints, which take the reset ports out
+of hold timing, since they are asynchronous there. ``shift`` mode times
+them as inputs from the mean clock arrival, with a minimum delay of zero,
+so the synchronizers' first stages have a hold requirement in that mode.
+In each round of the ECO stage the reset ports are timed on those
+constraints, a ``dlygate4sd3_1`` goes before every endpoint within the
+hold margin (0.05 ns), and the ``func`` constraints are then set back.
 
 8.2 Budgets
 -----------
