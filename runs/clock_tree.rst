@@ -426,3 +426,75 @@ the clock-pin slew at tt: every pin over 150 ps sits behind an unresized
 cost 3.4 mW. The next tree needs leaves of at most 0.032 pF, or a larger
 leaf cell where the load is high, and a leaf level balanced from below as
 well as from above.
+
+9. Leaves sized by their load
+=============================
+
+9.1 Cause
+---------
+
+Sign-off's clocks check failed run ``release9`` on the clock-pin slew at
+tt: 239 ps at worst, 449 of 9,028 pins over 150 ps. The tt slews of every
+leaf driver of its final layout were read with its tt parasitics (sign-off
+extraction). All 58 leaves with a sink over 150 ps were ``clkbuf_4`` drivers
+that the trim had left at their size; the 319 leaves that it had turned
+into ``clkbuf_2`` and the 31 turned into ``clkbuf_1`` stayed within 128 ps,
+since the trim keeps a sink slew of at most 0.19 ns at ss. Over the 907
+``clkbuf_4`` leaves the worst sink slew followed
+
+    slew(tt) = 4.05 ns/pF * (pin load + 0.135 fF/um * net half perimeter)
+
+within 9 ps (root mean square). A leaf of more than about 0.037 pF on this
+measure misses 150 ps. The bisection bounds a leaf's load only from above,
+at 1.2 times the target of 0.040 pF on ``clk``, and the merges of one- and
+two-register parts went beyond that, up to 0.067 pF. Counted as pins plus
+0.18 fF/um of the routed net's half perimeter (the flow's Steiner estimate
+is at least that), leaves up to 0.030 pF reached at most 142 ps.
+
+9.2 Fix
+-------
+
+Each leaf driver takes the cell by its estimated load (commit 82e60a2,
+specification Section 8.1): ``clkbuf_4`` up to 0.030 pF, ``clkbuf_8`` up
+to 0.045 pF and ``clkbuf_16`` above. At the slow corner a ``clkbuf_8`` at
+0.040 pF gives 0.349 ns and a ``clkbuf_4`` at 0.020 pF 0.351 ns (Liberty,
+0.22 ns input slew), so the heavy leaves, which were the late ones, come
+closer to the rest, and the trim can still turn a ``clkbuf_8`` or
+``clkbuf_16`` leaf into a smaller cell under its slew bound. A first bound
+of 0.065 pF for ``clkbuf_8`` left one leaf at 152 ps on the placement
+estimate at tt; 0.045 pF left none over 136 ps.
+
+9.3 Trial at the clock-tree stage
+---------------------------------
+
+The cts stage ran at 4 threads on a copy of the ``release9`` placement, and
+its result was read with the project's clock report at ss and with the tt
+slew of every leaf, both on placement parasitics. Table 9.1 gives the
+figures beside the ``release9`` tree on the same placement.
+
+.. table:: Table 9.1 Clock-tree stage, release9 placement, placement parasitics
+
+   ==================================  ====================  ====================
+   figure                              release9 tree         leaves sized by load
+   ==================================  ====================  ====================
+   leaf cells, clk                     953 ``clkbuf_4``      435 ``clkbuf_4``, 488
+                                                             ``clkbuf_8``, 30
+                                                             ``clkbuf_16``
+   leaf cells, aclk                    304 ``clkbuf_4``      293, 9 and 2
+   regions, clk (gate clones,          386 (234, 146)        417 (250, 161)
+   stand-ins)
+   leaves over 150 ps at tt            72 (629 pins)         0
+   worst leaf sink slew at tt          241 ps                136 ps
+   clk skew, insertion at ss           0.471 ns, 4.78 to     0.424 ns, 4.79 to
+                                       5.25 ns               5.22 ns
+   aclk skew, insertion at ss          0.397 ns, 4.71 to     0.397 ns, 4.71 to
+                                       5.11 ns               5.10 ns
+   clk region level spread at ss       0.258 ns              0.319 ns
+   ==================================  ====================  ====================
+
+The placement estimate at tt had read 241 ps on the ``release9`` tree, and
+its final layout 244 ps, so the estimate serves for this check. The clk
+leaf level itself now adds 0.10 ns to the spread (0.21 ns before), but the
+region level spreads more, since a region drives leaf inputs of 2.2 fF and
+4.2 fF and is topped up only to its level's upper quartile. ``aclk``, with
+few heavy leaves, is unchanged.

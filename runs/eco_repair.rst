@@ -561,3 +561,30 @@ hold at +0.042 ns at ff (``release9/eco_rounds.txt``). Sign-off put setup
 at +1.771 ns. The stage's own setup figure was below sign-off's in
 ``release8`` too (-0.517 against +1.229 ns); the difference was not
 traced. The run ended with 6,138 diodes and no antenna violation.
+
+7.9 Reset ports on their shift-mode constraints
+-----------------------------------------------
+
+Sign-off's slack check failed run ``release9`` on hold in ``shift`` mode:
+``aresetn`` into ``u_control/u_config/u_sync_axi/stage1$_DFF_P_/D``,
+-0.078 ns at ss, -0.102 ns at tt and -0.095 ns at ff, one endpoint in
+19,731. ``shift`` mode times the reset ports as inputs, with a minimum
+delay of zero from the mean clock arrival (the register clock pin that
+``at_mean_arrival`` names), while the ``func`` constraints, on which the
+flow repairs, take them out of hold timing. Read on the final layout with
+sign-off's ss parasitics, the path runs from the port at 4.46 ns (the
+reference pin's arrival) through its input buffer to the first synchronizer
+stage at 5.04 ns, whose clock arrives at 5.33 ns.
+
+Commit 82e60a2 adds a step to each round, after the hold repair
+(``reset_shift_hold`` in ``flow/eco.tcl``): it lifts the hold exception
+of the reset ports, gives each port its ``shift``-mode minimum input delay,
+puts a ``dlygate4sd3_1`` before every endpoint within the hold margin
+(``FLW-9680``, ``FLW-9682``), and sets the ``func`` constraints back. An
+endpoint that is not a register pin stops the stage (``FLW-9681``). On the
+``release9`` final layout, with placement estimates, the step found that one
+endpoint at +0.011 ns and the cell lengthened the path from 0.65 to 1.92 ns
+at ss, against the 5.0 ns bound of the reset ports' maximum delay. An ECO
+trial on the routed database of ``release9`` (4 threads) read the endpoint
+at -0.078 ns in round 1 on the stage's own extraction, as sign-off had,
+and inserted one cell.
