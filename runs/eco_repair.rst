@@ -587,4 +587,10 @@ endpoint at +0.011 ns and the cell lengthened the path from 0.65 to 1.92 ns
 at ss, against the 5.0 ns bound of the reset ports' maximum delay. An ECO
 trial on the routed database of ``release9`` (4 threads) read the endpoint
 at -0.078 ns in round 1 on the stage's own extraction, as sign-off had,
-and inserted one cell.
+and inserted one cell. That trial then stopped in round 2: repair_timing
+stopped on ``RSZ-3009`` at six drivers in turn
+(``u_ring/stage1_write_data_q[77]`` to ``[92]``, each into a held SRAM
+driver), and the guard of Section 7.8 gives up after six tries
+(``FLW-9678``). In ``release9`` itself, at 8 threads, round 2 had stopped
+there once. The guard's limit is thus reachable; it was not raised, and
+the trial was not run again.
