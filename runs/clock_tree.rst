@@ -498,3 +498,75 @@ leaf level itself now adds 0.10 ns to the spread (0.21 ns before), but the
 region level spreads more, since a region drives leaf inputs of 2.2 fF and
 4.2 fF and is topped up only to its level's upper quartile. ``aclk``, with
 few heavy leaves, is unchanged.
+
+9.4 Release run
+---------------
+
+Run ``release10`` (commit 82e60a2) built the trees of Section 9.2 on a clean
+placement, in one pass from an empty build folder, and passed sign-off
+(``README.rst`` of the run records, Section 8.9). The project's clock
+report read each tree at three points before detailed routing and after:
+Table 9.2 gives them beside ``release9``, the ECO stage's own figures at
+the slow corner (maximum RC, derated) and the final layout.
+
+.. table:: Table 9.2 Clock skew by stage, ss, clk / aclk
+
+   ===========================================  =====================  =====================
+   stage                                        release9 (ns)          release10 (ns)
+   ===========================================  =====================  =====================
+   clock tree, placement parasitics             0.471 / 0.397          0.424 / 0.397
+   global route, global-route parasitics        0.553 / 1.016          0.486 / 0.913
+   routed tree, ECO round 1                     0.978 / 0.658          0.629 / 0.778
+   after the trim, round 1                      0.587 / 0.630          0.560 / 0.772
+   rerouted, round 2, after its trim            0.624 / 0.683          0.599 / 0.731
+   final layout, own clock report               0.640 / 0.671          0.601 / 0.722
+   ===========================================  =====================  =====================
+
+The sized leaves took the ``clk`` tree of the routed layout from 0.978 to
+0.629 ns before the trim, which now resized 268 ``clk`` drivers in round 1
+(132 in ``release9``) and 12 in round 2. The ``aclk`` tree, whose leaves
+are nearly all ``clkbuf_4`` as before, routed 0.12 ns wider than in
+``release9`` (4.716 to 5.494 ns against 4.738 to 5.396 ns) on the same
+clock-tree-stage figure; the trim again moved its early end by little
+(328 and 6 drivers resized). What widened it was not traced.
+
+Table 9.3 gives the final layout of ``release10`` beside ``release8`` and
+``release9``, read as in Table 8.4.
+
+.. table:: Table 9.3 Clock trees on the final layout, release8 to release10
+
+   ======================================  ====================  ====================  ====================
+   figure                                  release8 (38eddcf)    release9 (1965b27)    release10 (82e60a2)
+   ======================================  ====================  ====================  ====================
+   skew at ss, clk / aclk                  1.070 / 0.858 ns      0.640 / 0.671 ns      0.601 / 0.722 ns
+   insertion at ss, clk                    4.53 to 5.60 ns       4.96 to 5.60 ns       4.81 to 5.41 ns
+   insertion at ss, aclk                   (not kept)            4.75 to 5.42 ns       4.74 to 5.46 ns
+   skew at ff, clk / aclk                  0.415 / 0.311 ns      0.241 / 0.222 ns      0.255 / 0.242 ns
+   insertion at ff, clk / aclk             (not kept)            (not kept)            1.76 to 2.01 / 1.78
+                                                                                       to 2.03 ns
+   mean arrival at ss, clk / aclk          4.977 / 4.265 ns      4.983 / 4.612 ns      4.875 / 4.689 ns
+   mean arrival at tt, clk / aclk          (not kept)            2.774 / 2.595 ns      2.718 / 2.633 ns
+   clock-pin slew at tt                    135 ps, 0 pins over   239 ps, 449 pins      127 ps, 0 pins over
+                                                                 over
+   port registers at ss, clk / aclk        0.355 / 0.367 ns      (not kept)            0.172 / 0.405 ns
+   hold buffers (cts, grt, ECO)            2,086, 13, 51         1,092, 44, 3          1,104, 27, 32
+   clock cells, of them dummy loads        2,496, 351            5,634, 3,556          5,929, 3,820
+   clock cell power (of the total)         14.4 mW (109.1 mW)    21.4 mW (116.4 mW)    23.1 mW (118.0 mW)
+   ======================================  ====================  ====================  ====================
+
+The mean arrivals and the insertion at tt come from the integration notes
+(derated, from the clock pin); the rest as in Table 8.4. The clock-pin slew
+at tt is closed: 126.8 ps at worst, at a ``clkbuf_8`` leaf's register.
+``aclk`` now arrives 0.186 ns before ``clk`` on the mean at ss (0.371 ns
+in ``release9``, 0.712 ns in ``release8``), beside the 0.15 ns that the
+chip keeps between the pins. The skew still misses 250 ps on both trees.
+The dummy loads are 3,820 cells (154 of them antenna diodes), which with
+the ``clkbuf_8`` and ``clkbuf_16`` leaves bring the clock cells to
+23.1 mW. The insertion, 4.7 to 5.5 ns at ss, stays above the aim of
+3.5 ns. Against the derived figures of Table 8.2 of the specification,
+on the placement estimate of the trial (Section 9.3), the lower levels of
+the ``clk`` top add 0.048 to 0.097 ns each (0.03 to 0.07 ns derived) and
+the region and leaf levels 0.095 and 0.104 ns (0.05 to 0.10 and up to
+0.12 ns derived); on ``aclk`` the top adds up to 0.067 ns a level, the
+regions 0.072 ns and the leaves 0.105 ns. The routed layout spreads more
+than the placement estimate on both trees (Table 9.2). No level was changed in this run.
