@@ -301,3 +301,33 @@ open with the figure of the release run, and the next flow change is to
 run the group routing after global routing and keep the trunk held
 through the route and the ECO, with the three nets that kept markers
 routed with their neighbours released.
+
+6.5 Release run
+---------------
+
+Run ``release10`` (commit 82e60a2), the release run of release 1.3, built
+the trunk as ``release9`` did: ``make route`` routes every net together
+and the ECO stage rebuilds the clock nets that each round changes (all
+2,111 in round 1, 36 in round 2), with ``ACC_ECO_KEEP_CLOCKS`` off. Its
+compliance report (``release10/compliance_summary.rpt``) counts 5,757
+trunk shapes below met3 beyond pin access on 854 trunk nets, against 0;
+0 shapes on reserved tracks; and 0 cells missing their padding. Table 6.4
+gives the figures beside ``release8`` and ``release9``.
+
+.. table:: Table 6.4 Clock trunk on the final layout
+
+   =============================================  ==========  ==========  ===========
+   figure                                         release8    release9    release10
+   =============================================  ==========  ==========  ===========
+   trunk shapes below met3 beyond pin access      3,620       5,631       5,757
+   trunk nets                                     540         823         854
+   trunk wire on met2 beyond pin access (um)      10,633      11,781      12,793
+   trunk wire on met1 beyond pin access (um)      4,390       8,304       7,552
+   shapes on reserved tracks                      0           0           0
+   cells missing their padding                    0           0           0
+   =============================================  ==========  ==========  ===========
+
+The 31 more trunk nets are the 31 more ``clk`` regions that the heavier
+leaf inputs (``clkbuf_8`` and ``clkbuf_16``) gave. The trunk rule stays
+open with this figure; the next flow change is still the one named in
+Section 6.4.
