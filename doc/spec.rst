@@ -598,12 +598,14 @@ review or a failing test.
 Release 1.0 of the block was commit ``7deb5c7``, built and checked by run
 ``release4``, and not signed off. Release 1.1 was commit ``9729373``, built
 and checked by run ``release6`` and signed off. Release 1.2 is commit
-``38eddcf``, built and checked by run ``release8``. It is signed off
-(SIGNOFF PASS). Release 1.3, with the clock trees of Section 8.1 and the
-clock pins of Section 7.3, was built by run ``release9`` at commit
-``1965b27`` and is not signed off (clock-pin slew at tt and one hold path
-in ``shift`` mode); the README gives its figures. The open items stand with
-their figures in the README and in the pending list of the sign-off
+``38eddcf``, built and checked by run ``release8`` and signed off.
+Release 1.3 is commit ``82e60a2``, with the clock trees of Section 8.1 and
+the clock pins of Section 7.3, built and checked by run ``release10`` from
+a clean checkout and signed off (SIGNOFF PASS); an earlier build of it, run
+``release9`` at commit ``1965b27``, failed sign-off on the clock-pin slew
+at tt and one hold path in ``shift`` mode. The README gives the figures.
+The open items (clock skew and the clock trunk layers) stand with their
+figures in the README and in the pending list of the sign-off
 configuration.
 
 The channels follow from the macro rows, as listed in Table 7.1. The
