@@ -31,12 +31,12 @@ specification and the test or run that covers it.
      - L0 counted pin to pin with every register listed (specification Table 6.2), L0 = 10, and D = floor(P + 1/2).
      - Bench run ``pitch``: latency on every lane at P = 8, 8.5, 64, 120.5 and 121 with thetaR near +2, and the workload's ``FIGURE latency_over_pitch_cycles``.
    * - R2
-     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after four attempts, so the finding stays open. The fourth put the clock pins on met3 and kept held wires through the router; a trial that routed the trunk of ``release9`` first and held it through the full route left 32 shapes (4,947 without), and is not yet in the flow; the final layout of ``release9`` has 5,631.
+     - A buffer driving only the eight lane clock gates counted as a leaf net and could route on met2.
      - high
      - A net into a clock gate's CLK is trunk. Only nets that drive register or macro clock pins alone are leaves.
      - Compliance report on the routed database, with its failing run on a trunk net moved to met2.
    * - R3
-     - Run ``release8``: 0 block shapes on reserved tracks, detailed route and ECO with 0 violations; the interrupted spans are listed in the integration notes. Face extensions are 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``.
+     - Every x offset leaves 8 to 12 macro met4 pins on reserved tracks, and the macros cover about 76% of the reserved tracks.
      - high
      - Interruption over each macro, extended at most 1 um at a pin face. Each macro at the offset with the fewest hits. The interrupted length is reported.
      - Compliance report with the interrupted length, a clean detailed route, and the list of spans in the integration notes.
@@ -66,12 +66,12 @@ specification and the test or run that covers it.
      - Two offsets per lane, thetaR and thetaL, with a shared curvature and their own start values.
      - Bench run ``phase``: a pitch slope without a defect gives no flag. The model covers the slope.
    * - R9
-     - No RSZ-0090 in run ``release8``. Each SRAM input has a driver of its own, kept out of the repairs, and an address or mask driver fed slower than 0.20 ns at ss gets a second driver before it (4 in ``release8``). The address and mask pins are at most 0.093 ns at ss, 0.054 ns at tt and 0.039 ns at ff (0 of 24 over the 0.1 ns project figure; 2 over, worst 0.111 ns, in ``release6``). Sign-off holds them to the design limit of 1.5 ns, because the SDC cannot limit a pin; its electrical check passes at every corner.
+     - The SRAM Liberty's 0.04 ns limit on address and mask pins is met by no cell, so repair_design stops.
      - high
      - 0.1 ns in the SDC, pins listed as macro pins, a run-time Liberty copy without the limit, and a driver within 10 um of each pin.
      - Flow log without RSZ-0090, and the electrical check clean at every corner.
    * - R10
-     - Run ``release8`` meets setup at ss (+1.229 ns worst) and hold at every corner (+0.039 ns at ff) after extraction, macro pin paths included.
+     - Macro pins lie on four faces, and table B's dout0 has half a cycle with 1.6 mm to its consumer.
      - medium
      - Face-by-face pin table, local address and control registers per macro, and a capture register at table B's dout0.
      - Placed timing of every macro pin path at ss, and the CI floorplan check of pin faces.
@@ -96,7 +96,7 @@ specification and the test or run that covers it.
      - The swap happens only at the line start that copies the settings, table writes get SLVERR while an apply is pending, and each access keeps the macro selected when it was accepted.
      - Bench runs ``apply_race`` and ``regions``: a table write while pending gets SLVERR.
    * - C5
-     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``release8`` passes in both modes at every corner.
+     - Hold between clk and aclk was signed off with no skew between their ports.
      - medium
      - 0.15 ns of port skew is added to the inter-clock uncertainty in both directions, and the integration notes state the limit.
      - Sign-off timing in both modes at both corners.
@@ -122,9 +122,9 @@ the current design.
    * - R1
      - Bench run ``pitch`` passes at commit ``e42fc39``, and the workload prints a latency of D + 10.
    * - R2
-     - Compliance report of run ``release8`` (commit ``38eddcf``, release 1.2), with its failing case on a trunk net moved to met2: 3,620 trunk shapes below met3 beyond 2 um of a pin remain after four attempts, so the finding stays open (trunk-first trial on ``release9``: 32 shapes).
+     - Compliance report of run ``release10`` (commit ``82e60a2``, release 1.3), with its failing case on a trunk net moved to met2: 5,757 trunk shapes below met3 beyond 2 um of a pin on 854 trunk nets (3,620 in ``release8``, 5,631 in ``release9``) remain after four attempts, so the finding stays open. A trial that routed the trunk of ``release9`` first and held it through the full route left 32 shapes (4,947 without); it is not in the flow.
    * - R3
-     - Run ``release8``: 0 block shapes on reserved tracks, detailed route and ECO with 0 violations, 414,168 um interrupted over 1,040 spans (listed in the integration notes). Face extensions are 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``. The met3 clock pins of ``release9`` stand 1.84 um from the nearest reserved track.
+     - Run ``release10``: 0 block shapes on reserved tracks, detailed route and ECO with 0 violations, the interrupted spans listed in the integration notes. Face extensions are 3.0 um at pins within 0.40 um of a track, since 1.0 um left 245 router markers in run ``trial2``. The met3 clock pins stand 1.84 um from the nearest reserved track.
    * - R4
      - Bench run ``regions`` passes at commit ``e42fc39``.
    * - R5
@@ -136,9 +136,9 @@ the current design.
    * - R8
      - Bench run ``phase`` passes at commit ``e42fc39``.
    * - R9
-     - No RSZ-0090 in run ``release8``. Each SRAM input has a driver of its own, kept out of the repairs. The address and mask pins are at most 0.093 ns at ss (0 of 24 over the 0.1 ns project figure), 0.054 ns at tt and 0.039 ns at ff, and the electrical check of sign-off passes at every corner. In ``release9`` the resizer stopped on nets into the held drivers (RSZ-3006, RSZ-3009); such a net now gets a buffer at its driver or stays out of the round's repairs.
+     - No RSZ-0090 in run ``release10``. Each SRAM input has a driver of its own, kept out of the repairs, and an address or mask driver fed slower than 0.20 ns at ss gets a second driver before it (5 in ``release10``). The address and mask pins are at most 0.0935 ns at ss (0 of 24 over the 0.1 ns project figure), 0.054 ns at tt and 0.039 ns at ff, and the electrical check of sign-off passes at every corner. Nets into the held drivers on which the resizer stops (RSZ-3006, RSZ-3009, met in ``release9``) get a buffer at their driver or stay out of the round's repairs.
    * - R10
-     - Run ``release8`` meets setup at ss (+1.229 ns worst) and hold at every corner (+0.039 ns at ff) after extraction, macro pin paths included.
+     - Run ``release10`` meets setup at ss (+1.609 ns worst) and hold at every corner in both modes (+0.035 ns at ff) after extraction, macro pin paths included.
    * - C1
      - Bench run ``resets`` passes at commit ``b32c463`` (sign-off run ``bench_b32c463``), with the flag outputs checked to the cycle at each reset, and the crossings check of run ``final`` passes in both modes.
    * - C2
@@ -148,6 +148,6 @@ the current design.
    * - C4
      - Bench runs ``apply_race`` and ``regions`` pass at commit ``e42fc39``.
    * - C5
-     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``release4`` passes in both modes at every corner.
+     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``release10`` passes in both modes at every corner.
    * - C6
      - Bench run ``phase`` passes at commit ``e42fc39``.
