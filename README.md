@@ -70,7 +70,11 @@ both causes (`runs/clock_tree.rst`, Section 9; `runs/eco_repair.rst`,
 Section 7.9), and run `release10` built it from an empty folder in 2 h 08 min
 at 8 threads. Its layout and clock tree pictures are
 `runs/release10_layout.png` and `runs/release10_clock_tree.png`; the
-integration notes' generated tables come from it.
+integration notes' generated tables come from it. Its hand-off views
+passed their read-back, 65 of 65 items (`runs/release10/views_readback.txt`,
+with the views' checksums): the ss, tt and ff models lie within 0.075,
+0.048 and 0.035 ns of flat timing on 326 ports. `runs/final/views.rst`
+describes the read-back and its broken cases on the views of run `final`.
 
 | figure | release8 (`38eddcf`) | release9 (`1965b27`) | release10 (`82e60a2`) |
 |---|---|---|---|
