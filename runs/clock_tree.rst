@@ -504,10 +504,28 @@ few heavy leaves, is unchanged.
 
 Run ``release10`` (commit 82e60a2) built the trees of Section 9.2 on a clean
 placement, in one pass from an empty build folder, and passed sign-off
-(``README.rst`` of the run records, Section 8.9). The project's clock
-report read each tree at three points before detailed routing and after:
-Table 9.2 gives them beside ``release9``, the ECO stage's own figures at
-the slow corner (maximum RC, derated) and the final layout.
+(``README.rst`` of the run records, Section 8.9). Its clock-tree stage
+logged::
+
+  [INFO FLW-9655] clk: 953 leaf drivers, load 0.0017 to 0.0668 pF, median 0.0309 pF, cells sky130_fd_sc_hd__clkbuf_4 435 sky130_fd_sc_hd__clkbuf_8 488 sky130_fd_sc_hd__clkbuf_16 30
+  [INFO FLW-9655] aclk: 304 leaf drivers, load 0.0017 to 0.0517 pF, median 0.0125 pF, cells sky130_fd_sc_hd__clkbuf_8 9 sky130_fd_sc_hd__clkbuf_16 2 sky130_fd_sc_hd__clkbuf_4 293
+  [INFO FLW-9656] clk: 417 regions (250 gate clones, 161 stand-ins), load 0.0022 to 0.0416 pF, 1571 dummies up to 0.0300 pF, 1288 offset dummies
+
+the trim of its ECO stage (``release10/eco_rounds.txt``)::
+
+  [INFO FLW-9622] clock trim clk: 268 of 1435 drivers smaller, 7831 pins, arrival 4.761 to 5.390 ns before, 4.818 to 5.378 ns after
+  [INFO FLW-9622] clock trim aclk: 328 of 674 drivers smaller, 1213 pins, arrival 4.716 to 5.494 ns before, 4.715 to 5.487 ns after
+
+and sign-off's clocks check (``release10/signoff_summary.txt``, with the
+item read from its report)::
+
+  PASS  clocks       16 of 16 items passed, 424 s
+  slew/func/tt_025C_1v80: 126.76 ps (at most 150), u_ring/stage1_write_csb_q[2]$_DFF_P_/CLK; 0 of 9028 pins over
+
+The project's clock report read each tree at three points before
+detailed routing and after: Table 9.2 gives them beside ``release9``, the
+ECO stage's own figures at the slow corner (maximum RC, derated) and the
+final layout.
 
 .. table:: Table 9.2 Clock skew by stage, ss, clk / aclk
 

@@ -312,7 +312,14 @@ and the ECO stage rebuilds the clock nets that each round changes (all
 compliance report (``release10/compliance_summary.rpt``) counts 5,757
 trunk shapes below met3 beyond pin access on 854 trunk nets, against 0;
 0 shapes on reserved tracks; and 0 cells missing their padding. Table 6.4
-gives the figures beside ``release8`` and ``release9``.
+gives the figures beside ``release8`` and ``release9``. ``make
+check-final`` logged::
+
+  compliance: shapes on reserved tracks 0
+  compliance: clock trunk shapes off met3/met4 beyond pin access 5757
+  compliance: padded cells missing their padding 0
+  compliance: clock nets 854 trunk, 1257 leaf
+  compliance: FAIL 6_final.odb
 
 .. table:: Table 6.4 Clock trunk on the final layout
 
