@@ -572,8 +572,14 @@ Table 9.3 gives the final layout of ``release10`` beside ``release8`` and
    clock cell power (of the total)         14.4 mW (109.1 mW)    21.4 mW (116.4 mW)    23.1 mW (118.0 mW)
    ======================================  ====================  ====================  ====================
 
-The mean arrivals and the insertion at tt come from the integration notes
-(derated, from the clock pin); the rest as in Table 8.4. The clock-pin slew
+The mean arrivals come from the integration notes (derated, from the
+clock pin); the rest as in Table 8.4. The project's clock report runs at
+ss and ff only (it stops on any other corner), so at tt only the
+integration notes give the trees: 2.385 to 3.003 ns on ``clk`` and 2.366
+to 3.023 ns on ``aclk``, from the clock pin with the 5% early and late
+derates on the earliest and latest registers, which widen the spread
+against the report's figure (at ss the notes give 4.275 to 5.326 ns on
+``clk``, where the report gives 4.811 to 5.412 ns from the port). The clock-pin slew
 at tt is closed: 126.8 ps at worst, at a ``clkbuf_8`` leaf's register.
 ``aclk`` now arrives 0.186 ns before ``clk`` on the mean at ss (0.371 ns
 in ``release9``, 0.712 ns in ``release8``), beside the 0.15 ns that the
