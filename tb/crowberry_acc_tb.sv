@@ -1773,6 +1773,55 @@ module crowberry_acc_tb;
     end
   endtask
 
+  // Core reset with scan_mode high. The reset port then bypasses both
+  // synchronizers (specification, Section 5.3), so a core resource refuses
+  // exactly the accesses taken while the pin is low, where functional mode
+  // refuses from R3 up to C3. scan_en stays low to keep the register bytes
+  // gated as in functional mode.
+  task automatic sweep_scan_mode_core_reset(int first, int last);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          aborted;
+    int          d;
+    int          at;
+
+    start_reference(1024, REF_THRESHOLD, d);
+    to_drive_point();
+    scan_mode = 1'b1;
+    read_expect(ADDR_CTRL, 32'h1);
+    read_expect(ADDR_STATUS, 32'h1, OKAY, 32'h1);
+
+    for (int offset = first; offset <= last; offset++) begin
+      at = next_even(cyc() + 12);
+      schedule_core_reset(at, 4);
+      axi_read(ADDR_STATUS, at + 2 * offset - 4, data, resp, aborted);
+      if (read_handshake != at + 2 * offset)
+        fail($sformatf("STATUS read in scan mode taken %0d cycles after the reset pin fell, not %0d",
+                       read_handshake - at, 2 * offset));
+      else if (resp != (core_low[read_handshake] ? SLVERR : OKAY))
+        fail($sformatf("STATUS read in scan mode taken %0d cycles after the reset pin fell: %s",
+                       read_handshake - at, resp_name(resp)));
+      wait_cycle(at + 12);
+
+      at = next_even(cyc() + 12);
+      schedule_core_reset(at, 4);
+      axi_read(ADDR_CTRL, at + 2 * offset - 4, data, resp, aborted);
+      if (read_handshake != at + 2 * offset)
+        fail($sformatf("CTRL read in scan mode taken %0d cycles after the reset pin fell, not %0d",
+                       read_handshake - at, 2 * offset));
+      else if (resp != OKAY || data[8] != core_low[read_handshake])
+        fail($sformatf("CTRL read in scan mode taken %0d cycles after the reset pin fell: %s 0x%08h",
+                       read_handshake - at, resp_name(resp), data));
+      wait_cycle(at + 12);
+    end
+
+    read_expect(ADDR_CTRL, 32'h0);
+    read_expect(ADDR_APPLY, 32'h0);
+    read_expect(ADDR_STATUS, STATUS_DEFAULT);
+    to_drive_point();
+    scan_mode = 1'b0;
+  endtask
+
   task automatic test_core_reset();
     int d;
     int start;
@@ -1812,6 +1861,7 @@ module crowberry_acc_tb;
     check_core_reset_access(120);
     sweep_core_reset_table(-6, 24);
     sweep_first_access_after_core_reset(-5, 4);
+    sweep_scan_mode_core_reset(-1, 5);
     reference_check(1024, REF_THRESHOLD);
   endtask
 
