@@ -48,9 +48,15 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/scan_replace.tcl $(PHYSICAL)
 GPLACE_INPUTS    := $(STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS     := $(STAMPS)/gplace
 CTS_INPUTS       := $(STAMPS)/place flow/clock_tree.tcl flow/post_cts.tcl flow/rules/padding.tcl
-ROUTE_INPUTS     := $(STAMPS)/cts $(ROUTING)
-ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/clock_trim.tcl flow/rules/padding.tcl flow/rules/wire_keep.tcl
-FINAL_INPUTS     := $(STAMPS)/eco
+GRT_INPUTS       := $(STAMPS)/cts $(ROUTING)
+TRUNK_INPUTS     := $(STAMPS)/grt flow/trunk/trunk_route.sh flow/trunk/trunk_group.tcl flow/trunk/trunk_lib.tcl \
+                    flow/rules/wire_keep.tcl
+ROUTE_INPUTS     := $(STAMPS)/trunk flow/trunk/detail_route.tcl flow/trunk/trunk_finish.tcl
+ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/eco_modes.tcl flow/clock_trim.tcl flow/rules/padding.tcl \
+                    flow/rules/wire_keep.tcl flow/trunk/trunk_lib.tcl constraints/crowberry_acc_limits.sdc
+RESTORE_INPUTS   := $(STAMPS)/eco flow/trunk/trunk_route.sh flow/trunk/trunk_group.tcl flow/trunk/trunk_finish.tcl \
+                    flow/trunk/trunk_lib.tcl flow/rules/wire_keep.tcl
+FINAL_INPUTS     := $(STAMPS)/restore
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS]) runs COMMAND unless the sha256
 # of the inputs and settings equals the stamp of the last good run and the
@@ -91,7 +97,7 @@ model-test:
 # Flow stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place cts route eco final
+.PHONY: synth floorplan gplace place cts grt trunk route eco restore final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -115,8 +121,27 @@ cts: place
 # (heap underflow in the maze router) on a net into a macro pin.
 ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR_POST_DRT=1
 
-route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(ORFS) $(ROUTE_SETTINGS) do-route,$(ROUTE_SETTINGS))
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(RESULTS)/5_1_grt.odb,$(ORFS) $(ROUTE_SETTINGS) do-5_1_grt,$(ROUTE_SETTINGS))
+
+# The clock trunk nets are routed alone in groups, with met1 and met2 open
+# only in windows around their pins, before any other net is routed.
+TRUNK_THREADS ?= 8
+
+trunk: grt
+	$(call stage,trunk,$(TRUNK_INPUTS),$(RESULTS)/5_1_trunk.odb,TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \
+	  flow/trunk/trunk_route.sh $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_trunk.odb $(LOGS) $(REPORTS),TRUNK_THREADS=$(TRUNK_THREADS))
+
+# The rest is routed with the trunk held, which must come back unchanged.
+# A trunk net left with a router marker against another net is then routed
+# again alone, with every other net held.
+route: trunk
+	$(call stage,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(ORFS) $(ROUTE_SETTINGS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/trunk/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route run; \
+	  mv $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_full.odb; \
+	  TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) TRUNK_MARKERS=$(REPORTS)/5_route_drc.rpt \
+	  flow/trunk/trunk_route.sh $(RESULTS)/5_2_route_full.odb $(RESULTS)/5_2_route.odb $(LOGS) $(REPORTS) restore 5_2_restore; \
+	  $(ORFS) $(ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_SETTINGS))
 
 # The ECO reads the router's own database (5_3_fillcell.odb) and its result
 # takes the place of 5_route.odb, which the finishing steps read. Its steps
@@ -124,10 +149,16 @@ route: cts
 # shell and the stamp would be written.
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ORFS) ECO_INPUT=5_3_fillcell ECO_SDC=5_1_grt \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run; \
-	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc)
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run)
 
-final: eco
+# Trunk nets that the ECO routed again beyond pin access are routed again
+# alone in their windows, with every other net held.
+restore: eco
+	$(call stage,restore,$(RESTORE_INPUTS),$(RESULTS)/5_5_restore.odb,TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \
+	  flow/trunk/trunk_route.sh $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_restore.odb $(LOGS) $(REPORTS) restore; \
+	  cp $(RESULTS)/5_5_restore.odb $(RESULTS)/5_route.odb; cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc,TRUNK_THREADS=$(TRUNK_THREADS))
+
+final: restore
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
 # ----------------------------------------------------------------------
@@ -250,6 +281,10 @@ pictures:
 	  --title "crowberry_acc, run $(VIEWS_RUN) (commit $(VIEWS_COMMIT))"
 	$(PYTHON_EXE) scripts/layout_picture.py $(VIEWS_WORK)/layout_dump.txt $(VIEWS)/$(VIEWS_RUN)_clock_tree.png \
 	  --kind clock --title "crowberry_acc clock tree, run $(VIEWS_RUN) (commit $(VIEWS_COMMIT))"
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_LIBS="$(SLOW_LIBS)" VIEW_TRUNK_DUMP=$(VIEWS_WORK)/trunk_dump.txt \
+	  $(VIEW_OPENROAD) flow/views/trunk_dump.tcl > $(VIEWS_WORK)/trunk_dump.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(VIEWS_WORK)/trunk_dump.txt $(VIEWS)/$(VIEWS_RUN)_trunk.png \
+	  --kind trunk --title "crowberry_acc clock trunk by layer, run $(VIEWS_RUN) (commit $(VIEWS_COMMIT))"
 
 # Committed record of a run: compliance summary, interrupted spans,
 # pictures and the generated tables of the integration notes
@@ -257,7 +292,7 @@ views-record: pictures
 	[ -s $(VIEW)_compliance.rpt ] || { echo "views-record: run make views first"; exit 1; }
 	$(PYTHON) flow/views/record_run.py --compliance $(VIEW)_compliance.rpt --run $(VIEWS_RUN) \
 	  --commit $(VIEWS_COMMIT) --out runs/$(VIEWS_RUN)
-	cp $(VIEWS)/$(VIEWS_RUN)_layout.png $(VIEWS)/$(VIEWS_RUN)_clock_tree.png runs/
+	cp $(VIEWS)/$(VIEWS_RUN)_layout.png $(VIEWS)/$(VIEWS_RUN)_clock_tree.png $(VIEWS)/$(VIEWS_RUN)_trunk.png runs/
 	$(PYTHON) flow/views/integration_tables.py --dump $(VIEWS_WORK)/layout_dump.txt \
 	  --arrival $(VIEWS_WORK)/clocks.txt --chains $(RESULTS)/scan_chains.txt \
 	  --models $(VIEW)_{ss,tt,ff}.lib --slews $(VIEWS_WORK)/clock_slews_{ss,tt,ff}.txt \
@@ -288,6 +323,7 @@ FAST_LIBS := $(LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 TYPICAL_LIBS := $(LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
                 $(LIB_DIR)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 CHECKS    := build/checks
+SIGNOFF_TIMING := build/signoff/crowberry_acc/timing
 
 # The clock and SRAM pin reports read the routed database's parasitics at
 # each RC corner, as sign-off pairs them: maximum rules at ss, nominal at
@@ -304,8 +340,8 @@ check-final:
 	  $(OPENROAD) -no_splash -threads 4 -exit scripts/compliance.tcl || status=1; \
 	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_REPORT=$(CHECKS)/utilization.rpt \
 	  $(OPENROAD) -no_splash -threads 4 -exit scripts/utilization.tcl || status=1; \
-	for corner in slow fast; do for sdc in $(SDC); do \
-	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	for corner in slow typical fast; do for sdc in $(SDC); do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)" ;; typical) libs="$(TYPICAL_LIBS)" ;; fast) libs="$(FAST_LIBS)" ;; esac; \
 	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(CHECKS)/6_final_$$corner.spef CHECK_SDC=$$sdc CHECK_CORNER=$$corner \
 	    CHECK_LIBS="$$libs" CHECK_REPORT=$(CHECKS)/clock_$${corner}_$$(basename $$sdc .sdc).rpt \
 	    $(OPENROAD) -no_splash -threads 4 -exit scripts/clock_report.tcl || status=1; \
@@ -320,7 +356,15 @@ check-final:
 	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
 	  --out $(CHECKS)/scan_shift || status=1; \
 	$(PYTHON) scripts/reset_xcheck.py || status=1; \
+	$(PYTHON) scripts/eco_timing_compare.py \
+	  --eco func=$(REPORTS)/5_4_eco_func_setup.tsv --eco shift=$(REPORTS)/5_4_eco_shift_setup.tsv \
+	  --signoff func=$(SIGNOFF_TIMING)/func/ss_100C_1v60/sta.tsv \
+	  --signoff shift=$(SIGNOFF_TIMING)/shift/ss_100C_1v60/sta.tsv || status=1; \
 	exit $$status
+
+ECO_CASE    := tests/cases/eco_timing_pass
+ECO_COMPARE  = $(PYTHON) scripts/eco_timing_compare.py --count 4
+ECO_SIGNOFF := --signoff func=$(ECO_CASE)/func_sta.tsv --signoff shift=$(ECO_CASE)/shift_sta.tsv
 
 # Each own check on its failing inputs, which must fail
 selftest:
@@ -343,6 +387,27 @@ selftest:
 	           xcheck_passed/acc_sequencer.sv xcheck_flag/acc_output_stage.sv; do \
 	  ! $(PYTHON) scripts/reset_xcheck.py --replace tests/cases/$$bad || exit 1; \
 	done
+	$(ECO_COMPARE) --eco func=$(ECO_CASE)/func_eco.tsv --eco shift=$(ECO_CASE)/shift_eco.tsv $(ECO_SIGNOFF)
+	! $(ECO_COMPARE) --eco func=tests/cases/eco_timing_scan_en/func_eco.tsv --eco shift=$(ECO_CASE)/shift_eco.tsv $(ECO_SIGNOFF)
+	! $(ECO_COMPARE) --eco func=tests/cases/eco_timing_lacks/func_eco.tsv --eco shift=$(ECO_CASE)/shift_eco.tsv $(ECO_SIGNOFF)
+	! $(ECO_COMPARE) --eco func=$(ECO_CASE)/func_eco.tsv --eco shift=tests/cases/eco_timing_apart/shift_eco.tsv $(ECO_SIGNOFF)
+	! $(ECO_COMPARE) --eco func=tests/cases/eco_timing_unparsed/func_eco.tsv --eco shift=$(ECO_CASE)/shift_eco.tsv $(ECO_SIGNOFF)
+	! $(ECO_COMPARE) --eco func=$(ECO_CASE)/func_eco.tsv --eco shift=$(ECO_CASE)/shift_eco.tsv \
+	  --signoff func=tests/cases/eco_timing_cut/func_sta.tsv --signoff shift=$(ECO_CASE)/shift_sta.tsv
+	! $(ECO_COMPARE) --eco func=$(ECO_CASE)/func_eco.tsv --eco shift=$(ECO_CASE)/missing.tsv $(ECO_SIGNOFF)
+	! $(ECO_COMPARE) --eco func=$(ECO_CASE)/func_eco.tsv --signoff func=$(ECO_CASE)/func_sta.tsv
+	$(PYTHON) scripts/mutant_proof.py --top acc_stats_engine \
+	  --replace tests/cases/mutant_resolve_one/acc_stats_engine.sv --free u_unit_low.low_sum \
+	  --out build/selftest/proof_resolve_one
+	! $(PYTHON) scripts/mutant_proof.py --top acc_stats_engine \
+	  --replace tests/cases/mutant_resolve_zero/acc_stats_engine.sv --free u_unit_low.low_sum --engine pdr \
+	  --out build/selftest/proof_resolve_zero
+	$(PYTHON) scripts/mutant_proof.py --top acc_class_sums \
+	  --replace tests/cases/mutant_sums_carry/acc_class_sums.sv --free 'acc_carry[1]' \
+	  --assume tests/cases/proof_cells/functional_reset.sv --engine pdr --out build/selftest/proof_sums_carry
+	! $(PYTHON) scripts/mutant_proof.py --top acc_class_sums \
+	  --replace tests/cases/mutant_sums_carry/acc_class_sums.sv --free 'acc_carry[1]' \
+	  --assume tests/cases/proof_cells/shift_reset.sv --engine pdr --out build/selftest/proof_sums_carry_shift
 
 # Sign-off, then the own checks; either failing fails the target
 SIGNOFF_ARGS ?=

@@ -484,8 +484,11 @@ asserted together or in any order, with any overlap.
    ``shift``  1                 1                     both 25 MHz, in phase
    =========  ================  ====================  =========================
 
-In ``shift`` mode the synchronized resets are bypassed by the reset ports, and
-the clock gates are held open by ``scan_en``. The scan chains are inserted
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind a wrapper) turn off the
+clocks of the register file banks, the statistics accumulators and the lanes
+while the datapath is disabled. In ``shift`` mode the synchronized resets are
+bypassed by the reset ports, and the clock gates are held open by
+``scan_en``. The scan chains are inserted
 after synthesis: eight chains on ``clk`` and one on ``aclk``, so that no chain
 mixes clocks and no lockup latch is needed. ``scan_out`` is 0 in the RTL.
 

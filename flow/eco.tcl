@@ -31,9 +31,16 @@ set diode_cell     sky130_fd_sc_hd__diode_2
 set diode_count    0
 set diodes_per_pin 20
 
-# With ACC_ECO_KEEP_CLOCKS = 1, every clock net that still has its wire is
-# held through each detailed_route, so that the router leaves it as routed.
-set keep_clocks [expr { [env_var_exists_and_non_empty ACC_ECO_KEEP_CLOCKS] && $::env(ACC_ECO_KEEP_CLOCKS) eq "1" }]
+# Every clock net that still has its wire is held through each
+# detailed_route, so that the router leaves it as routed. The router
+# otherwise rebuilt every clock net near an edit, and the trunk with its
+# met1 and met2 (run release10). ACC_ECO_KEEP_CLOCKS = 0 turns this off.
+set keep_clocks [expr { ![env_var_exists_and_non_empty ACC_ECO_KEEP_CLOCKS] || $::env(ACC_ECO_KEEP_CLOCKS) ne "0" }]
+# A held net with a low-layer shape this close to a new, moved or resized
+# cell is routed again with the edits (um). Held leaf nets kept shorts and
+# spacing markers against such cells' pins in the first trial of the hold.
+set crowd_margin 0.3
+set released_clocks {}
 
 # ----------------------------------------------------------------------
 # Procedures
@@ -564,16 +571,100 @@ proc repair_timing_guarded { arguments } {
   fail 9678 "repair_timing still stops after 6 tries"
 }
 
+# Clock nets whose li1, met1 or via shapes come within crowd_margin of a
+# cell that is new, moved or resized since the snapshot. Their wires are
+# removed, so that the router takes them with the edits.
+proc release_crowded_clocks { cells } {
+  set block [ord::get_db_block]
+  set grow  [expr { int(round($::crowd_margin * $::dbu)) }]
+  set bin   [expr { 10 * $::dbu }]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [unchanged $inst $cells] || ![string match CORE* [[$inst getMaster] getType]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set grown [list [expr { [$box xMin] - $grow }] [expr { [$box yMin] - $grow }] \
+                    [expr { [$box xMax] + $grow }] [expr { [$box yMax] + $grow }]]
+    lassign $grown xl yl xh yh
+    for { set i [expr { $xl / $bin }] } { $i <= $xh / $bin } { incr i } {
+      for { set j [expr { $yl / $bin }] } { $j <= $yh / $bin } { incr j } {
+        dict lappend boxes $i,$j $grown
+      }
+    }
+  }
+  set low_layers {li1 met1}
+  set released {}
+  set items [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [$net getWire] == "NULL" } {
+      continue
+    }
+    set crowded 0
+    $items begin [$net getWire]
+    while { !$crowded && [$items getNextPath $path] } {
+      while { [$items getNextShape $item] } {
+        set shape [$item cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if { $layer ni $low_layers } {
+          continue
+        }
+        set sxl [$shape xMin]
+        set syl [$shape yMin]
+        set sxh [$shape xMax]
+        set syh [$shape yMax]
+        for { set i [expr { $sxl / $bin }] } { !$crowded && $i <= $sxh / $bin } { incr i } {
+          for { set j [expr { $syl / $bin }] } { !$crowded && $j <= $syh / $bin } { incr j } {
+            if { ![dict exists $boxes $i,$j] } {
+              continue
+            }
+            foreach box [dict get $boxes $i,$j] {
+              lassign $box xl yl xh yh
+              if { $sxl < $xh && $sxh > $xl && $syl < $yh && $syh > $yl } {
+                set crowded 1
+                break
+              }
+            }
+          }
+        }
+        if { $crowded } {
+          break
+        }
+      }
+    }
+    if { $crowded } {
+      lappend released $net
+    }
+  }
+  destroy_wires $released
+  return $released
+}
+
 # Clock nets with a wire are held through the next detailed_route
-proc keep_clock_wires { } {
+proc keep_clock_wires { cells } {
   if { !$::keep_clocks } {
     return 0
   }
+  set released [release_crowded_clocks $cells]
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] eq "CLOCK" && [$net getWire] != "NULL" } {
       lappend nets $net
     }
+  }
+  utl::info FLW 9720 "[llength $released] clock nets near changed cells routed again, [llength $nets] held"
+  foreach net $released {
+    dict set ::released_clocks [$net getName] 1
   }
   if { [llength $nets] == 0 } {
     return 0
@@ -584,7 +675,7 @@ proc keep_clock_wires { } {
 # An ECO route can stop on nets that were not edited, on a pin without an
 # access point (DRT-1231) or on a wire that it misreads as diagonal
 # (DRT-1010). Such a net loses its wire and the route runs again.
-proc route { step } {
+proc route { step cells } {
   set report $::env(REPORTS_DIR)/${::output}_${step}_drc.rpt
   set arguments [list -output_drc $report -verbose 1]
   append_env_var arguments dbProcessNode -db_process_node 1
@@ -600,7 +691,7 @@ proc route { step } {
   for { set try 1 } { $try <= $::route_tries } { incr try } {
     file delete $report
     set text {}
-    set kept [keep_clock_wires]
+    set kept [keep_clock_wires $cells]
     set failed [catch { tee -variable text [list log_cmd detailed_route {*}$arguments] } message]
     if { $kept } {
       wire_keep_release
@@ -1213,7 +1304,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   utl::info FLW 9584 "[llength $nets] nets changed ($clock_count clock), wires of [destroy_wires $nets] removed"
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt
-  route edits$round
+  route edits$round $before_edits
 
   # Rerouted long nets can break antenna rules again. Each pin in violation
   # on the routed wires gets a diode beside it.
@@ -1232,7 +1323,7 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
     utl::info FLW 9584 "[llength $nets] nets changed, wires of [destroy_wires $nets] removed"
     log_cmd global_route -end_incremental \
       -congestion_report_file $::env(REPORTS_DIR)/${output}_antenna_congestion.rpt
-    route antennas${round}_$pass
+    route antennas${round}_$pass $before_diodes
   }
 
   set moved 0
@@ -1290,3 +1381,27 @@ extract $::env(RESULTS_DIR)/$output.odb $::env(RESULTS_DIR)/$output.spef
 read_constraints
 report_figures after
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+
+# ----------------------------------------------------------------------
+# Setup in the sign-off modes
+# ----------------------------------------------------------------------
+
+# The figures above are taken on the flow's constraints, where scan_en is
+# free and its paths into the scan enable pins are timed. Neither sign-off
+# mode times those paths, so the result is timed again in each mode as
+# sign-off does, in a session of its own per mode.
+set mode_script [file join [file dirname $rules_dir] eco_modes.tcl]
+foreach mode {func shift} {
+  set ::env(ECO_MODE)      $mode
+  set ::env(ECO_MODE_ODB)  $::env(RESULTS_DIR)/$output.odb
+  set ::env(ECO_MODE_SPEF) $::env(RESULTS_DIR)/${output}_slow.spef
+  set ::env(ECO_MODE_TSV)  $::env(REPORTS_DIR)/${output}_${mode}_setup.tsv
+  file delete $::env(ECO_MODE_TSV)
+  if { [catch { log_cmd exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) \
+                  -exit $mode_script >@ stdout 2>@ stderr } message] } {
+    fail 9696 "$mode mode timing failed: $message"
+  }
+  if { ![file isfile $::env(ECO_MODE_TSV)] } {
+    fail 9697 "$mode mode timing wrote no $::env(ECO_MODE_TSV)"
+  }
+}

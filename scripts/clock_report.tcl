@@ -28,8 +28,8 @@ foreach name {CHECK_SDC CHECK_LIBS CHECK_CORNER} {
   }
 }
 set corner $::env(CHECK_CORNER)
-if { $corner ni {slow fast} } {
-  stop "CHECK_CORNER is $corner, not slow or fast"
+if { $corner ni {slow typical fast} } {
+  stop "CHECK_CORNER is $corner, not slow, typical or fast"
 }
 set has_odb [expr { [info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne "" }]
 set has_def [expr { [info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne "" }]

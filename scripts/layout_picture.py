@@ -22,6 +22,7 @@ STYLES = {
     "flop":         (4,  0x7a7a7a, 0x7a7a7a, 0, 0),
     "macro":        (5,  0x9fc5e8, 0x1f4e79, 0, 2),
     "macro_faint":  (6,  0xdbe8f4, 0x6f8fb0, 0, 1),
+    "die_faint":    (7,  0xffffff, 0xa0a0a0, 1, 1),
     "pin_west":     (10, 0x2e8b57, 0x2e8b57, 0, 1),
     "pin_east":     (11, 0xc0392b, 0xc0392b, 0, 1),
     "pin_north":    (12, 0xe67e22, 0xe67e22, 0, 1),
@@ -33,7 +34,20 @@ STYLES = {
     "buffer_aclk":  (23, 0x08306b, 0x08306b, 0, 1),
     "gate_clk":     (24, 0x2ca02c, 0x145a14, 0, 1),
     "gate_aclk":    (25, 0x98df8a, 0x145a14, 0, 1),
+    "trunk_met3":   (26, 0x8fa9c4, 0x8fa9c4, 0, 1),
+    "trunk_met4":   (27, 0xa9bf8c, 0xa9bf8c, 0, 1),
+    "trunk_access": (28, 0xd9a441, 0xd9a441, 0, 1),
+    "trunk_beyond": (29, 0xff0000, 0xb00000, 0, 1),
     "text":         (30, 0x000000, 0x000000, 0, 1),
+}
+
+# Trunk shape classes in drawing order, with the growth that keeps each
+# visible at die scale
+TRUNK_CLASSES = {
+    "trunk_met3":   ("met3", 0.6),
+    "trunk_met4":   ("met4 and via3", 0.6),
+    "trunk_access": ("below met3, pin access", 1.2),
+    "trunk_beyond": ("below met3, beyond pin access", 4.0),
 }
 
 # Pin groups by name, so the edges read as the neighbours see them
@@ -67,6 +81,81 @@ def read_dump(path):
         if needed not in items:
             sys.exit(f"layout_picture: no '{needed}' lines in {path}")
     return items
+
+
+def trunk_fail(path, number, text):
+    sys.exit(f"layout_picture: {path} line {number}: {text}")
+
+
+def numbers(path, number, values):
+    try:
+        return [float(value) for value in values]
+    except ValueError:
+        trunk_fail(path, number, f"not a box: {' '.join(values)}")
+
+
+def read_trunk_dump(path):
+    """Shapes of flow/views/trunk_dump.tcl, checked against its own count line."""
+    items = {"die": [], "macro": [], "shape": []}
+    nets = {"routed": 0, "unrouted": 0}
+    layers = {}
+    count = None
+    if not os.path.isfile(path):
+        sys.exit(f"layout_picture: no trunk dump {path}")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if count is not None:
+                trunk_fail(path, number, "follows the count line")
+            kind = fields[0]
+            if kind == "die" and len(fields) == 5:
+                items["die"].append(numbers(path, number, fields[1:]))
+            elif kind == "macro" and len(fields) == 6:
+                items["macro"].append([fields[1]] + numbers(path, number, fields[2:]))
+            elif kind == "net" and len(fields) == 3 and fields[2] in nets:
+                nets[fields[2]] += 1
+            elif kind == "shape" and len(fields) == 8 and fields[3] in ("0", "1"):
+                layer, flag = fields[2:4]
+                for part in layer.split("-"):
+                    if part not in ("li1", "met1", "met2", "met3", "met4"):
+                        trunk_fail(path, number, f"layer {layer} is not a trunk layer")
+                items["shape"].append([layer, flag == "1"] + numbers(path, number, fields[4:]))
+            elif kind == "layer" and len(fields) == 4 and fields[2] in ("0", "1") and fields[3].isdigit():
+                layers[(fields[1], fields[2] == "1")] = int(fields[3])
+            elif kind == "count" and len(fields) == 11 and fields[1::2] == \
+                    ["nets", "unrouted", "shapes", "off_layer", "beyond"] and all(value.isdigit() for value in fields[2::2]):
+                count = dict(zip(fields[1::2], (int(value) for value in fields[2::2])))
+            else:
+                trunk_fail(path, number, f"not a trunk dump line: {line.strip()}")
+    if count is None:
+        sys.exit(f"layout_picture: no count line at the end of {path}")
+    if len(items["die"]) != 1:
+        sys.exit(f"layout_picture: {len(items['die'])} die lines in {path}")
+
+    shapes = items["shape"]
+    found = {
+        "nets": nets["routed"] + nets["unrouted"],
+        "unrouted": nets["unrouted"],
+        "shapes": len(shapes),
+        "off_layer": sum(1 for layer, _, *_ in shapes if not set(layer.split("-")) <= {"met3", "met4"}),
+        "beyond": sum(1 for _, flag, *_ in shapes if flag),
+    }
+    by_layer = {}
+    for layer, flag, *_ in shapes:
+        by_layer[(layer, flag)] = by_layer.get((layer, flag), 0) + 1
+    if found != count or by_layer != layers:
+        sys.exit(f"layout_picture: {path} does not add up to its count line ({found}, count line {count})")
+    return items, count
+
+
+def trunk_class(layer, beyond):
+    if beyond:
+        return "trunk_beyond"
+    if not set(layer.split("-")) <= {"met3", "met4"}:
+        return "trunk_access"
+    return "trunk_met3" if layer == "met3" else "trunk_met4"
 
 
 def box(values, grow=0.0):
@@ -148,11 +237,19 @@ def draw(items, kind, title):
         top.shapes(layers[name]).insert(shape)
 
     die = box(items["die"][0])
-    core = box(items["core"][0])
-    add("die", die)
-    add("core", core)
+    if kind == "trunk":
+        add("die_faint", die)
+    else:
+        add("die", die)
+        add("core", box(items["core"][0]))
 
-    if kind == "layout":
+    if kind == "trunk":
+        for name, *values in items["macro"]:
+            add("macro_faint", box(values))
+        for layer, beyond, *values in items["shape"]:
+            style = trunk_class(layer, beyond)
+            add(style, box(values, TRUNK_CLASSES[style][1]))
+    elif kind == "layout":
         for values in items.get("logic", []):
             add("logic", box(values))
         for values in items.get("flop", []):
@@ -228,16 +325,31 @@ def render(layout, die, png_file, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("dump", help="text written by flow/views/layout_dump.tcl")
+    parser.add_argument("dump", help="text written by flow/views/layout_dump.tcl, or trunk_dump.tcl for --kind trunk")
     parser.add_argument("png")
-    parser.add_argument("--kind", choices=("layout", "clock"), default="layout")
+    parser.add_argument("--kind", choices=("layout", "clock", "trunk"), default="layout")
     parser.add_argument("--title", default="crowberry_acc")
     parser.add_argument("--width", type=int, default=1400)
     args = parser.parse_args()
 
-    items = read_dump(args.dump)
+    if args.kind == "trunk":
+        items, count = read_trunk_dump(args.dump)
+    else:
+        items = read_dump(args.dump)
     layout, die = draw(items, args.kind, args.title)
-    if args.kind == "layout":
+    if args.kind == "trunk":
+        classes = {style: 0 for style in TRUNK_CLASSES}
+        for layer, beyond, *_ in items["shape"]:
+            classes[trunk_class(layer, beyond)] += 1
+        legend(layout, die, [(style, f"{text} ({classes[style]:,})") for style, (text, _) in TRUNK_CLASSES.items()])
+        if count["unrouted"]:
+            note = db.DText(f"{count['unrouted']} of {count['nets']} trunk nets without routing, not drawn",
+                            db.DTrans(db.DVector(die.left, die.bottom - 90.0)))
+            note.valign = db.VAlign.VAlignCenter
+            layout.top_cell().shapes(layout.layer(STYLES["text"][0], 0)).insert(note)
+        print(f"layout_picture: {count['nets']} trunk nets, {count['shapes']} shapes, "
+              f"{count['beyond']} below met3 beyond pin access")
+    elif args.kind == "layout":
         legend(layout, die, [("macro", "SRAM macro"), ("flop", "flip-flop"), ("logic", "other cell"),
                              ("pin_west", "pix_*"), ("pin_east", "flag_*"), ("pin_north", "AXI"),
                              ("pin_south", "scan, rst_n"), ("pin_clock", "clk, aclk")])

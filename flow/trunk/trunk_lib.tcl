@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # trunk_lib.tcl
-# Procedures for the clock trunk trial
+# Clock trunk trace and group routing procedures
 # ----------------------------------------------------------------------
 
 # Trunk trace
@@ -40,7 +40,7 @@ proc clock_trunk_nets { block ports } {
   foreach port $ports {
     set bterm [$block findBTerm $port]
     if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
-      utl::error FLW 9680 "clock port $port is missing or unconnected"
+      utl::error FLW 9700 "clock port $port is missing or unconnected"
     }
     lappend queue [$bterm getNet]
   }
@@ -334,7 +334,7 @@ proc block_outside_windows { nets } {
       }
     }
   }
-  utl::info FLW 9681 [format "clock trunk: %d nets, %d pin windows, %d blockages on %s, %d pins of other nets kept free" \
+  utl::info FLW 9701 [format "clock trunk: %d nets, %d pin windows, %d blockages on %s, %d pins of other nets kept free" \
     [llength $nets] [llength $windows] [expr { [llength $obstructions] - [dict size $done] }] \
     [join $access_layers {, }] [dict size $done]]
   return $obstructions

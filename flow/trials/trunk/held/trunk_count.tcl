@@ -6,7 +6,7 @@
 # Environment: TRUNK_IN database.
 
 set script_dir [file dirname [file normalize [info script]]]
-source [file join $script_dir trunk_lib.tcl]
+source [file join $script_dir .. .. .. trunk trunk_lib.tcl]
 
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib

@@ -9,7 +9,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. .. .. rules wire_keep.tcl]
-source [file join $script_dir trunk_lib.tcl]
+source [file join $script_dir .. .. .. trunk trunk_lib.tcl]
 
 set ports {clk aclk}
 

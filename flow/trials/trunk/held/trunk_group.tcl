@@ -8,7 +8,7 @@
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. .. .. rules wire_keep.tcl]
-source [file join $script_dir trunk_lib.tcl]
+source [file join $script_dir .. .. .. trunk trunk_lib.tcl]
 
 # Settings
 set access_reach  2.0

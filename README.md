@@ -48,7 +48,7 @@ check-final` in the same run (`runs/README.rst`, Section 8.9).
 | static IR drop | 3% per rail | 0.34% at 118.0 mW |
 | utilization | 46% at the start | 46% at floorplan; 49.3% of the core with macros (own count) |
 | outline | 1.5:1, long west to east | 2,597.21 x 1,738.225 um die, fixed |
-| size | 76,000 cells planned, 1.5 times at most | 79,193 synthesized (77,349 counted by sign-off, buffers and ties aside); 89,525 in the final layout without fill, decap, tap and diode cells |
+| size | 38,000 cells planned; corrected to 76,000 at `TAPS` = 2, since the synthesis settings that meet the clock at the slow corner give about twice the cells of the stock mapping (specification Section 6.3); the locked limit is 76,000 cells and 1.5 times that at most | 79,193 synthesized (77,349 counted by sign-off, buffers and ties aside); 89,525 in the final layout without fill, decap, tap and diode cells |
 | reserved tracks | 0 block shapes on them | 0 |
 | padding | 0 cells missing it | 0 |
 | clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 5,757 on 854 trunk nets (open) |
