@@ -31,11 +31,13 @@ set diode_cell     sky130_fd_sc_hd__diode_2
 set diode_count    0
 set diodes_per_pin 20
 
-# Every clock net that still has its wire is held through each
-# detailed_route, so that the router leaves it as routed. The router
-# otherwise rebuilt every clock net near an edit, and the trunk with its
-# met1 and met2 (run release10). ACC_ECO_KEEP_CLOCKS = 0 turns this off.
-set keep_clocks [expr { ![env_var_exists_and_non_empty ACC_ECO_KEEP_CLOCKS] || $::env(ACC_ECO_KEEP_CLOCKS) ne "0" }]
+# With ACC_ECO_KEEP_CLOCKS = 1, every clock net that still has its wire is
+# held through each detailed_route, so that the router leaves it as routed.
+# It is off, because the global router's next incremental update after a
+# held route stopped with signal 11 in GlobalRouter::updateNetPins (run
+# t6, round 1, first antenna pass). The restore stage after the ECO routes
+# the trunk nets again instead.
+set keep_clocks [expr { [env_var_exists_and_non_empty ACC_ECO_KEEP_CLOCKS] && $::env(ACC_ECO_KEEP_CLOCKS) eq "1" }]
 # A held net with a low-layer shape this close to a new, moved or resized
 # cell is routed again with the edits (um). Held leaf nets kept shorts and
 # spacing markers against such cells' pins in the first trial of the hold.
