@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------
 # trunk_finish.tcl
-# Trunk nets given up routed with the rest held
+# Trunk nets given up routed with the other nets
 # ----------------------------------------------------------------------
 
 # Environment: TRUNK_IN and TRUNK_OUT databases, TRUNK_LIBS, TRUNK_REPORT,
-# TRUNK_ANTENNAS for the antenna report, TRUNK_THREADS.
+# TRUNK_PREVIOUS for the report of an earlier finishing session,
+# TRUNK_LEFT for the count of markers left, TRUNK_ANTENNAS for the antenna
+# report, TRUNK_THREADS. The trunk nets that are routed stay held, and the
+# router may move every other net.
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir .. rules wire_keep.tcl]
@@ -18,12 +21,29 @@ read_db $::env(TRUNK_IN)
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
+proc marked_nets { report } {
+  set handle [open $report]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    dict set names [string map {\\ ""} $name] 1
+  }
+  close $handle
+  return $names
+}
+
+proc left_count { count } {
+  set handle [open $::env(TRUNK_LEFT) w]
+  puts $handle $count
+  close $handle
+}
+
 # Trunk properties cleared
 set property [odb::dbIntProperty_find $block clock_trunk_restore]
 if { $property != "NULL" } {
   odb::dbProperty_destroy $property
 }
-foreach net [clock_trunk_nets $block {clk aclk}] {
+set trunk [clock_trunk_nets $block {clk aclk}]
+foreach net $trunk {
   foreach name {clock_trunk_done clock_trunk_tries clock_trunk_given_up} {
     set property [odb::dbIntProperty_find $net $name]
     if { $property != "NULL" } {
@@ -32,21 +52,37 @@ foreach net [clock_trunk_nets $block {clk aclk}] {
   }
 }
 
-# Unrouted nets routed, the rest held
-set held {}
-set open {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
-    continue
+# A held trunk net with a marker of the last session is routed with the rest.
+set released {}
+if { [info exists ::env(TRUNK_PREVIOUS)] && $::env(TRUNK_PREVIOUS) ne "" } {
+  set marked [marked_nets $::env(TRUNK_PREVIOUS)]
+  foreach net $trunk {
+    if { [dict exists $marked [string map {\\ ""} [$net getName]]] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend released [$net getName]
+    }
   }
+  utl::info FLW 9717 "[llength $released] held trunk nets with markers routed with the rest: $released"
+}
+
+# Routed trunk held
+set held {}
+foreach net $trunk {
   if { [$net getWire] != "NULL" } {
     lappend held $net
-  } else {
+  }
+}
+set open {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL"
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
     lappend open $net
   }
 }
-utl::info FLW 9714 "[llength $open] nets to route with [llength $held] held: [lmap net [lrange $open 0 9] { $net getName }]"
-if { [llength $open] } {
+utl::info FLW 9714 "[llength $open] nets to route, [llength $held] trunk nets held: [lmap net [lrange $open 0 9] { $net getName }]"
+
+set markers 0
+if { [llength $open] || [llength $released] } {
   wire_keep_hold $held
   set report $::env(TRUNK_REPORT)
   file delete $report
@@ -57,27 +93,11 @@ if { [llength $open] } {
     utl::error FLW 9715 "detailed_route wrote no report $report"
   }
   set handle [open $report]
-  set text [read $handle]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
-  set markers [regexp -all -line {^\s*violation type:} $text]
-
-  # A net routed here that keeps a marker loses its wire again, so that
-  # the next router, which may move the other nets, takes it.
-  set marked {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set marked [string map {\\ ""} $name] 1
-  }
-  set dropped {}
-  foreach net $open {
-    if { [dict exists $marked [string map {\\ ""} [$net getName]]] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      lappend dropped [$net getName]
-    }
-  }
-  if { $markers > 0 } {
-    utl::warn FLW 9715 "$markers router markers left, wires of [llength $dropped] nets routed here removed again: $dropped"
-  }
+  utl::info FLW 9715 "$markers router markers left"
 }
+left_count $markers
 
 set antenna_nets [check_antennas -report_file $::env(TRUNK_ANTENNAS)]
 utl::info FLW 9716 "antenna violations after the trunk restore: $antenna_nets"

@@ -58,6 +58,13 @@ proc left_count { count } {
 
 set restore [expr { $::env(TRUNK_MODE) eq "restore" }]
 
+# In a restore the other nets are held, and a second try met the same
+# held wires (trial t6), so a net with a marker goes to the finishing
+# route at once.
+if { $restore } {
+  set max_tries 1
+}
+
 # Trunk nets
 set trunk [clock_trunk_nets $block $ports]
 

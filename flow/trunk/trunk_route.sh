@@ -22,6 +22,36 @@ mkdir -p "$logs" "$reports"
 rm -f "$output"
 begin=$(date +%s)
 current=$input
+# Up to three finishing sessions in a restore, each taking the held trunk
+# nets with markers of the last one along with the nets still open.
+finish() {
+  if [ "$mode" != restore ]; then
+    cp "$current" "$output"
+    echo "trunk_route: $(( $(date +%s) - begin )) s"
+    return
+  fi
+  previous=
+  for round in 1 2 3; do
+    step=$(dirname "$output")/${stem}_finish_$round.odb
+    TRUNK_IN=$current TRUNK_OUT=$step TRUNK_REPORT=$reports/${stem}_finish_${round}_drc.rpt \
+      TRUNK_PREVIOUS=$previous TRUNK_LEFT=$logs/${stem}_finish_${round}_left.txt \
+      TRUNK_ANTENNAS=$reports/${stem}_antennas.log TRUNK_LIBS="$TRUNK_LIBS" TRUNK_THREADS=$TRUNK_THREADS \
+      ${OPENROAD:-openroad} -no_splash -threads "$TRUNK_THREADS" -exit "$scripts/trunk_finish.tcl" \
+      > "$logs/${stem}_finish_$round.log" 2>&1 \
+      || { echo "trunk_route: finishing session $round failed, see $logs/${stem}_finish_$round.log"; exit 1; }
+    grep -h -E "FLW-971[4-7]" "$logs/${stem}_finish_$round.log" || true
+    current=$step
+    previous=$reports/${stem}_finish_${round}_drc.rpt
+    if [ "$(cat "$logs/${stem}_finish_${round}_left.txt")" -eq 0 ]; then
+      cp "$current" "$output"
+      echo "trunk_route: $(( $(date +%s) - begin )) s"
+      return
+    fi
+  done
+  echo "trunk_route: router markers left after three finishing sessions, see $previous"
+  exit 1
+}
+
 for session in $(seq 1 $max_sessions); do
   step=$(dirname "$output")/${stem}_$session.odb
   start=$(date +%s)
@@ -38,19 +68,11 @@ for session in $(seq 1 $max_sessions); do
   fi
   if [ "$left" -eq 0 ]; then
     echo "trunk_route: every trunk net routed or given up after $session sessions, $(( $(date +%s) - begin )) s"
-    if [ "$mode" = restore ]; then
-      TRUNK_IN=$current TRUNK_OUT=$output TRUNK_REPORT=$reports/${stem}_finish_drc.rpt \
-        TRUNK_ANTENNAS=$reports/${stem}_antennas.log TRUNK_LIBS="$TRUNK_LIBS" TRUNK_THREADS=$TRUNK_THREADS \
-        ${OPENROAD:-openroad} -no_splash -threads "$TRUNK_THREADS" -exit "$scripts/trunk_finish.tcl" \
-        > "$logs/${stem}_finish.log" 2>&1 \
-        || { echo "trunk_route: finishing session failed, see $logs/${stem}_finish.log"; exit 1; }
-      grep -h -E "FLW-971[4-6]" "$logs/${stem}_finish.log" || true
-    else
-      cp "$current" "$output"
-    fi
-    echo "trunk_route: $(( $(date +%s) - begin )) s"
+    finish
     exit 0
   fi
 done
-echo "trunk_route: $left trunk nets still to route after $max_sessions sessions"
-exit 1
+
+# The nets still open go to the router that follows, without windows.
+echo "trunk_route: $left trunk nets still to route after $max_sessions sessions, left to the next router"
+finish
