@@ -6,7 +6,7 @@
 # Environment: TRUNK_IN and TRUNK_OUT databases, TRUNK_LIBS, TRUNK_REPORT,
 # TRUNK_PREVIOUS for the report of an earlier finishing session,
 # TRUNK_LEFT for the count of markers left, TRUNK_ANTENNAS for the antenna
-# report, TRUNK_THREADS. The trunk nets that are routed stay held, and the
+# report, TRUNK_LAST = 1 in the last session, TRUNK_THREADS. The trunk nets that are routed stay held, and the
 # router may move every other net.
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -97,8 +97,77 @@ if { [llength $open] || [llength $released] } {
   close $handle
   utl::info FLW 9715 "$markers router markers left"
 }
-left_count $markers
 
+# Antennas
+# A net in violation gets a diode beside each pin that the report names
+# and is routed again in the next session. Only the diodes move in the
+# legalization, with the padding of the flow, and the fill is placed again.
 set antenna_nets [check_antennas -report_file $::env(TRUNK_ANTENNAS)]
 utl::info FLW 9716 "antenna violations after the trunk restore: $antenna_nets"
+set last [expr { [info exists ::env(TRUNK_LAST)] && $::env(TRUNK_LAST) eq "1" }]
+if { $antenna_nets > 0 && $last } {
+  utl::warn FLW 9719 "$antenna_nets antenna violations left in the last finishing session"
+} elseif { $antenna_nets > 0 } {
+  set handle [open $::env(TRUNK_ANTENNAS)]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  set net_name {}
+  set pin_name {}
+  foreach line [split $text \n] {
+    if { [regexp {^Net:\s+(\S+)} $line -> net_name] } {
+      set pin_name {}
+    } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } {
+    } elseif { [regexp {VIOLATED} $line] && $net_name ne {} && $pin_name ne {} } {
+      dict set pins $pin_name $net_name
+    }
+  }
+  if { [dict size $pins] == 0 } {
+    utl::error FLW 9718 "no pin in violation read from $::env(TRUNK_ANTENNAS)"
+  }
+  remove_fillers
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes {}
+  set count 0
+  dict for { pin_name net_name } $pins {
+    set iterm [$block findITerm $pin_name]
+    set net [$block findNet $net_name]
+    if { $iterm == "NULL" || $net == "NULL" } {
+      utl::error FLW 9718 "pin $pin_name or net $net_name of the antenna report not found"
+    }
+    incr count
+    set diode [odb::dbInst_create $block $diode_master trunk_diode_${count}_[clock seconds]]
+    set box [$iterm getBBox]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    foreach diode_pin [$diode getITerms] {
+      if { [[$diode_pin getMTerm] getSigType] ni {POWER GROUND} } {
+        $diode_pin connect $net
+      }
+    }
+    lappend diodes $diode
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  source [file join $script_dir .. rules padding.tcl]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set_placement_padding -masters [concat $padded sky130_fd_sc_hd__conb_1] -left 0 -right 0
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  global_connect
+  utl::info FLW 9719 "[llength $diodes] diodes put beside pins in violation, their nets to route again"
+  incr markers [llength $diodes]
+}
+left_count $markers
 write_db $::env(TRUNK_OUT)

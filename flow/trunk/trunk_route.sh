@@ -22,8 +22,9 @@ mkdir -p "$logs" "$reports"
 rm -f "$output"
 begin=$(date +%s)
 current=$input
-# Up to three finishing sessions in a restore, each taking the held trunk
-# nets with markers of the last one along with the nets still open.
+# Up to four finishing sessions in a restore, each taking the held trunk
+# nets with markers of the last one, and the nets that got diodes, along
+# with the nets still open.
 finish() {
   if [ "$mode" != restore ]; then
     cp "$current" "$output"
@@ -31,15 +32,15 @@ finish() {
     return
   fi
   previous=
-  for round in 1 2 3; do
+  for round in 1 2 3 4; do
     step=$(dirname "$output")/${stem}_finish_$round.odb
     TRUNK_IN=$current TRUNK_OUT=$step TRUNK_REPORT=$reports/${stem}_finish_${round}_drc.rpt \
-      TRUNK_PREVIOUS=$previous TRUNK_LEFT=$logs/${stem}_finish_${round}_left.txt \
+      TRUNK_PREVIOUS=$previous TRUNK_LEFT=$logs/${stem}_finish_${round}_left.txt TRUNK_LAST=$([ $round = 4 ] && echo 1 || echo 0) \
       TRUNK_ANTENNAS=$reports/${stem}_antennas.log TRUNK_LIBS="$TRUNK_LIBS" TRUNK_THREADS=$TRUNK_THREADS \
       ${OPENROAD:-openroad} -no_splash -threads "$TRUNK_THREADS" -exit "$scripts/trunk_finish.tcl" \
       > "$logs/${stem}_finish_$round.log" 2>&1 \
       || { echo "trunk_route: finishing session $round failed, see $logs/${stem}_finish_$round.log"; exit 1; }
-    grep -h -E "FLW-971[4-7]" "$logs/${stem}_finish_$round.log" || true
+    grep -h -E "FLW-971[4-9]" "$logs/${stem}_finish_$round.log" || true
     current=$step
     previous=$reports/${stem}_finish_${round}_drc.rpt
     if [ "$(cat "$logs/${stem}_finish_${round}_left.txt")" -eq 0 ]; then
@@ -48,7 +49,7 @@ finish() {
       return
     fi
   done
-  echo "trunk_route: router markers left after three finishing sessions, see $previous"
+  echo "trunk_route: router markers left after four finishing sessions, see $previous"
   exit 1
 }
 
