@@ -843,11 +843,17 @@ any clock guide lies above met4.
 
 The detailed router does not keep to these guides inside the gcells that
 hold a pin, where it runs met1 and met2 stubs of 2 to 10 um, and it rips up
-and reroutes every regular net, so a trunk routed first does not survive.
-Routing the trunk nets alone and holding them as special nets was tried
-and is not part of the flow, because the router removed the regular wires
-of the held nets. The trunk rule is therefore not met, and the count of
-the release run is given in the README.
+and reroutes every regular net. The trunk nets are therefore routed before
+any other net, alone, in groups whose pins lie at least 2.3 um apart, with
+met1 and met2 blocked outside a window of 1.0 um around each pin of the
+group. Each finished net is held as a special net, with its regular wire
+detached and attached again after the router, while the next group and
+then the rest of the block are routed, and it must come back shape for
+shape. A trunk net left with a router marker against another net is routed
+again alone with every other net held. The ECO changes clock nets and
+routes them with the rest, so the trunk nets that it leaves beyond pin
+access are routed again in the same way after it. The count of the release
+run is given in the README.
 
 Signal nets are routed on met1 to met4, and met5 carries only the power
 grid. While met5 was open to signals, global routing put single segments of

@@ -594,3 +594,124 @@ driver), and the guard of Section 7.8 gives up after six tries
 (``FLW-9678``). In ``release9`` itself, at 8 threads, round 2 had stopped
 there once. The guard's limit is thus reachable; it was not raised, and
 the trial was not run again.
+
+In run ``release10`` (commit 82e60a2) the step found
+``aresetn`` into ``u_sync_axi/stage1`` at -0.094 ns in round 1 and put one
+cell before it, and sign-off passed hold in ``shift`` mode.
+
+7.10 Setup figure against sign-off
+----------------------------------
+
+The stage ended run ``release10`` at -0.540 ns of setup slack at the slow
+corner (``after slow`` in ``release10/eco_rounds.txt``), while sign-off gave
++1.609 ns on the same layout. The stage places its own fill, so the ECO
+result and the database that sign-off timed were the same file. A session
+set up as the stage's last report (the stage's libraries and parasitics,
+the ``func`` constraints with ``scan_en`` free) gave the same figures
+(-0.5401 and +4.2476 ns setup, +0.2914 and +0.0369 ns hold). Every one of
+its ten worst setup endpoints is a scan enable pin (SCE) of a
+``sdlclkp_4`` clock gate, timed from the ``scan_en`` port::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_control/u_config/u_core/u_copy_gate/u_gate_region47
+             (rising clock gating-check end-point clocked by clk)
+                                 6.0000   11.2033 ^ input external delay
+        9    0.2493    0.3288    0.3071   11.6115 ^ input199/X (sky130_fd_sc_hd__buf_16)
+       43    0.5373    0.7579    1.0095   16.1288 ^ load_slew11235/X (sky130_fd_sc_hd__buf_16)
+                       1.1651    0.4798   16.6085 ^ .../u_gate_region47/SCE (sky130_fd_sc_hd__sdlclkp_4)
+                                          -0.5401   slack (VIOLATED)
+
+The flow reads the ``func`` constraints with ``scan_en`` free, so that the
+shift paths get hold repair, and the clock-gating checks at the SCE pins
+are then timed. Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in
+``shift``, so no path that it times ends at an SCE pin. With a false path
+from ``scan_en`` added to the stage's session, its worst setup slack was
++1.6093 ns on sign-off's worst endpoint
+(``g_lane[3].u_lane/u_arbiter/result[12]$_SDFF_PP0_/D``), with arrivals of
+15.6950 and 15.6964 ns in the two timers. Clocks, derates, analysis type
+and clock reconvergence pessimism (0.1328 and 0.1329 ns) agree. The flow's
+SRAM Liberty differs from the kit's only in the maximum transition of the
+address and mask pins.
+
+The gap cost the stage nothing in ``release10``. The setup repair of both
+rounds found no violation (``RSZ-0098``), because the 9,539 SCE pins are
+taken out of the repairs (Section 7.2) and every other endpoint had more
+than the 0.1 ns margin (1.331 ns at the stage's input). No cell was added
+or resized for setup. The setup column followed the SCE paths only, from
+-0.3395 ns before the stage to -0.5401 ns after it, of which 0.21 ns came
+from the reference of the ``scan_en`` input delay (the register nearest the
+mean ``clk`` arrival), whose clock the trim of round 1 moved from 4.990 to
+5.203 ns. The stage left 30 SCE endpoints below zero, all at clock gates,
+which no sign-off mode times. Hold repair was not affected.
+
+The stage now times its result again in each sign-off mode at the slow
+corner (``flow/eco_modes.tcl``, a session per mode, started after the final
+extraction). Each session reads the ss Liberty, the kit's SRAM view, the
+stage's slow parasitics and the mode's constraints with the limits file,
+without ``ACC_SCAN_EN_FREE``, writes every setup endpoint with its slack
+(``5_4_eco_func_setup.tsv``, ``5_4_eco_shift_setup.tsv``) and logs the
+worst (``FLW-9691``). ``make check-final`` compares these files with
+sign-off's endpoint slacks of the same mode at ``ss_100C_1v60``
+(``scripts/eco_timing_compare.py``) and fails unless each of the worst 100
+endpoints of either timer, in each mode, agrees within 0.267 ns (2% of the
+``clk`` period). A missing file or mode, an unparsed line or an endpoint
+that one side lacks fails it, and ``make selftest`` runs it on one passing
+and seven failing cases in ``tests/cases/eco_timing_*``. The ``FLW-9571``
+lines stay as they were, since they show what the repairs act on.
+
+Table 7.7 gives the figures on the ECO result of ``release10``.
+
+.. table:: Table 7.7 Stage setup figures against sign-off, release10 layout
+
+   ================================  ====================  ==================  ==========
+   figure (ss, maximum RC)           flow constraints      sign-off modes      sign-off
+   ================================  ====================  ==================  ==========
+   worst setup, ``func`` (ns)        -0.5401 (SCE pin)     +1.6093             +1.6093
+   worst setup, ``shift`` (ns)       not timed             +16.4675            +16.4672
+   setup endpoints                   29,443                19,904 and 19,901   19,904 and 19,901
+   largest difference, worst 100     not comparable        0.0034 ns           \-
+   largest difference, all ends      not comparable        0.0117 ns           \-
+   ``eco_timing_compare``            FAIL, 100 endpoints   PASS                \-
+   ================================  ====================  ==================  ==========
+
+The last difference comes from the via resistances of the two extractions.
+No sign-off mode times a change of ``scan_en`` itself, and the paths from
+``scan_en`` to the SCE pins are not judged here. The comparison covers
+setup only.
+
+7.11 Clock nets held through the stage
+--------------------------------------
+
+The stage can hold every clock net that a round leaves unchanged through
+each of its detailed routes (``ACC_ECO_KEEP_CLOCKS`` = 1, with
+``flow/rules/wire_keep.tcl``). Before each route it now also gives up the
+hold of every clock net with an li1, met1 or via shape within 0.3 um of a
+cell that is new, moved or resized since the round's snapshot, so that the
+router takes those nets with the edits (``FLW-9720``). This answers the 18
+markers of the first trial of the hold (trunk record, Section 6.4).
+
+Trial ``t6`` ran the stage with the hold on the route of the trunk stage
+(trunk record, Section 7) at 8 threads. Round 1 changed 3,391 nets, 1,029
+of them clock nets; 58 more clock nets lay near changed cells, and 1,024
+were held. The first route held all of them and gave them back shape for
+shape, with no marker left::
+
+  [INFO FLW-9720] 58 clock nets near changed cells routed again, 1024 held
+  [INFO FLW-9661] wire compare: 1024 of 1024 held nets equal, 0 differ, 0 without wire
+  [INFO FLW-9675] edits1 route: 1024 clock nets kept as routed
+
+The first antenna pass then put 2,798 diodes in, and the global router's
+incremental update stopped the stage::
+
+  global_route -end_incremental -congestion_report_file .../5_4_eco_antenna_congestion.rpt
+  Signal 11 received
+   3# grt::GlobalRouter::updateNetPins(grt::Net*) in /usr/local/bin/openroad.bin
+
+The same sequence without the hold ran in every release run, so the hold
+(nets made special and their wires detached and attached again around the
+router) leaves the global router's incremental state unusable. The hold
+is therefore off by default. Clock nets that the stage changes are routed
+by its detailed routes with the rest, as before, and the restore stage
+after the ECO routes every trunk net that then lies beyond pin access again
+alone in its windows (trunk record, Section 7). The cause inside the global
+router was not traced.

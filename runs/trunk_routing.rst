@@ -338,3 +338,156 @@ The 31 more trunk nets are the 31 more ``clk`` regions that the heavier
 leaf inputs (``clkbuf_8`` and ``clkbuf_16``) gave. The trunk rule stays
 open with this figure; the next flow change is still the one named in
 Section 6.4.
+
+7. Trunk routed first in the flow
+=================================
+
+7.1 Stages
+----------
+
+Commit 965763d splits the route of ``make`` into three stages, each with its
+own saved database:
+
+* ``grt``: global routing with the guide rewrite of Section 2
+  (``5_1_grt.odb``).
+* ``trunk``: the trunk nets routed alone in groups, one OpenROAD session a
+  group (``flow/trunk/trunk_route.sh`` and ``trunk_group.tcl``), with met1
+  and met2 open only in windows of 1.0 um around their pins, as in Section
+  6.3. Every finished net is held with ``flow/rules/wire_keep.tcl`` while
+  the next group routes, and compared with its record afterwards. A net
+  that keeps a marker against another net or a shape beyond pin access
+  after two tries is tried twice more alone with windows of 1.7 um, and is
+  then left to the full route (``FLW-9708``). Markers against the window
+  blockages alone are counted apart, since the blockages go with the
+  windows (``5_1_trunk.odb``).
+* ``route``: the rest routed with the whole trunk held
+  (``flow/trunk/detail_route.tcl``, the flow's router settings), the trunk
+  compared shape for shape (``FLW-9665`` stops the stage on a difference or
+  a lost wire), and then every trunk net with a router marker routed again
+  alone in its windows in sessions that hold every other routed net
+  (``trunk_route.sh`` in its ``restore`` mode, ``5_2_route.odb``). A net
+  given up there is routed without windows in a last session with every
+  other net held (``flow/trunk/trunk_finish.tcl``).
+
+After the ECO, the ``restore`` stage runs the same restore on the ECO result:
+every trunk net that the ECO left beyond pin access loses its wire and is
+routed again alone in its windows, with the other 86,000 routed nets held
+and compared (``5_5_restore.odb``, copied to ``5_route.odb``). Holding and
+releasing every routed net takes about a minute each way.
+
+7.2 Trunk and full route
+------------------------
+
+Table 7.1 gives the group sessions of trial ``t6`` on the global route of
+run ``release10`` (854 trunk nets, 8 threads). The release run repeated the
+stage on the same global route.
+
+.. table:: Table 7.1 Trunk groups, trial t6 on the release10 global route
+
+   =======  =====  =====  =============  ==================  ================  ========
+   session  group  width  within access  beyond access       markers (window)  time (s)
+   =======  =====  =====  =============  ==================  ================  ========
+   1        97     1.0    97             0                   0 (0)             51
+   2        665    1.0    664            1 shape, 1 net      5 (5)             126
+   3        89     1.0    88             1 shape, 1 net      6 (6)             106
+   4        5      1.0    4              1 shape, 1 net      1 (1)             38
+   5        1      1.7    0              1 shape, 1 net      1 (1)             38
+   6        1      1.7    0              1 shape, 1 net      1 (1)             38
+   =======  =====  =====  =============  ==================  ================  ========
+
+853 of the 854 nets were routed and held by the stage in 397 s, and every
+held net compared equal after each session. The full route then held them
+and routed the rest, its detailed route taking 1,286 s against 1,106 s for
+the route of every net together in ``release10`` at the same thread count
+(the last ``DRT-0267`` line of each). Its markers fell from
+48,546 after the first pass to 3 by the tenth and stayed there to the 30th
+(``release10``: 46,593 to 0 by the ninth). All three were met4 spacing
+between ``u_ring/stage2_dout[66]`` and the held trunk net
+``clock_top_clk_r11010_net``, which the router could not move. The restore
+after the route took that net again alone with every other net held and
+routed it within pin access and without a marker in its first session::
+
+  [INFO FLW-9709] clock trunk restore: 852 of 854 trunk nets within pin access kept, 2 to route again
+  [INFO FLW-9707] group of 2: 1 nets within pin access, 1 shapes beyond it on 1 nets, 6 router markers (3 against window blockages only) on 1 group nets, 1 to retry, 0 given up
+  [INFO FLW-9661] wire compare: 85826 of 85826 held nets equal, 0 differ, 0 without wire
+
+The compliance report on the routed database counts 7 trunk shapes below
+met3 beyond pin access, all on ``clock_top_aclk_r1100_net`` (14.7 um of
+met2 and 2.4 um of met1), against 5,757 on 854 nets in ``release10``'s
+final layout.
+
+7.3 The net that stays beyond pin access
+----------------------------------------
+
+The three nets that the trial of Section 6.3 gave back to the full route
+(a VSS short on ``clock_region_clk_79_net`` and markers between ``aclk``
+top nets, on the ``release9`` global route) did not recur on the
+``release10`` global route, whose tree differs by the leaf sizing of
+release 1.3; why they did not was not traced. Markers against the window
+blockages alone no longer count against a net. One net,
+``clock_top_aclk_r1100_net``, is given up in every try. Its driver, a ``clkbuf_16`` at (2,247, 860) um, carries five
+``clkinv_8`` dummy loads of the balanced top, placed in adjacent rows
+beside it. The A pins of ``dummy1`` and ``dummy3`` are horizontal strips
+2.07 um apart in y, so the router joins them with a met2 segment of 2.5 um,
+which lies 2.3 um beyond both pins and crosses the blocked strip between
+their windows::
+
+  beyond pin access: clock_top_aclk_r1100_net met2 2249.56 863.7 2249.7 866.22
+  violation type: Short
+        srcs: obstruction:  obstruction:  net:clock_top_aclk_r1100_net
+        bbox = (2249.5600, 864.8100) - (2249.7000, 865.1100) on Layer met2
+
+With the wider windows the same link moves to x = 2,246.3 um. After the
+ECO's data nets are routed, the net's far load (``clock_top_aclk_r11001``
+at (2,220, 923) um) also loses its met3 access to held data wires, and
+the last session routes it without windows. The cause is the placement of
+the dummy loads, which the clock tree builder puts at the driver's origin
+(``add_dummies`` in ``flow/clock_tree.tcl``) and the legalizer then
+spreads into the rows around it. Placing a top net's dummies apart, so
+that no two of its pins lie within a window of each other, is the next
+step. It changes the tree and was not made for this release.
+
+7.4 Restore after the ECO
+-------------------------
+
+The ECO stage changes the clock trees in each round: the trim of round 1
+resized 582 clock drivers (596 in ``release10``) and every detailed route of the stage then
+rebuilt the clock nets, 2,111 of 2,111 in each round (``FLW-9597``), with
+met1 and met2 wherever the router chose. The hold of unchanged clock nets
+through the stage stopped the global router (ECO record, Section 7.11),
+so the restore stage takes the trunk back after the ECO instead. On the
+ECO result of trial ``t6`` (the ``release10`` tree through the route of
+Section 7.2), 90 of the 854 trunk nets were still within pin access and
+764 were routed again. Table 7.2 gives the sessions, in which every other
+routed net (about 86,000) was held and compared.
+
+.. table:: Table 7.2 Restore after the ECO, trial t6
+
+   =======  =====  =============  ==============  ================  ==========  ========
+   session  group  within access  beyond access   markers (window)  given up    time (s)
+   =======  =====  =============  ==============  ================  ==========  ========
+   1        88     60             5 on 5 nets     135 (48)          28          420
+   2        602    475            48 on 43 nets   852 (544)         127         1,093
+   3        72     52             6 on 6 nets     103 (42)          20          286
+   4        2      1              0               13 (7)            1           213
+   =======  =====  =============  ==============  ================  ==========  ========
+
+The held data wires of the ECO result now lie in the windows, so 176 nets
+kept markers against them. A second try met the same held wires, so a net
+with a marker in a restore is given up at once and goes to the finishing
+session, which holds only the routed trunk and lets the router move the
+other nets. That session routed the 176 nets with 0 markers left, and
+left two trunk nets in antenna violation
+(``u_lane_gate/u_gate_region37_net`` and ``clock_top_clk_r01110_net``).
+Each got a diode beside its pin in violation and was routed again in a
+second session, with 0 markers and 0 antenna violations left. The
+compliance report on the first finishing result counts 1,738 trunk shapes
+below met3 beyond pin access (4,152 um of met2 and 2,746 um of met1),
+against 7 after the route stage and 5,757 in ``release10``. The shapes lie
+on the nets that the finishing session routed without windows.
+
+The trunk rule is therefore still missed. The trunk survives the route
+stage whole, and the ECO is what takes it apart. Two ways on are open: a
+hold through the ECO that the global router survives (for example the
+trunk made special for the whole stage, outside the incremental global
+routes), or trunk windows reserved before the ECO routes its data nets.
