@@ -606,7 +606,10 @@ Release 1.3 is commit ``82e60a2``, with the clock trees of Section 8.1 and
 the clock pins of Section 7.3, built and checked by run ``release10`` from
 a clean checkout and signed off (SIGNOFF PASS); an earlier build of it, run
 ``release9`` at commit ``1965b27``, failed sign-off on the clock-pin slew
-at tt and one hold path in ``shift`` mode. The README gives the figures.
+at tt and one hold path in ``shift`` mode. Release 1.4 is commit
+``bdd6d27``, which routes the clock trunk first and again after the ECO
+(Section 7.5.2), built and checked by run ``release11`` and signed off
+(SIGNOFF PASS). The README gives the figures.
 The open items (clock skew and the clock trunk layers) stand with their
 figures in the README and in the pending list of the sign-off
 configuration.

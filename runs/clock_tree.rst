@@ -594,3 +594,37 @@ the region and leaf levels 0.095 and 0.104 ns (0.05 to 0.10 and up to
 0.12 ns derived); on ``aclk`` the top adds up to 0.067 ns a level, the
 regions 0.072 ns and the leaves 0.105 ns. The routed layout spreads more
 than the placement estimate on both trees (Table 9.2). No level was changed in this run.
+
+10. Trees with the trunk routed first
+=====================================
+
+Release 1.4 builds the same trees as release 1.3 (no change to
+``flow/clock_tree.tcl``), but routes the trunk first and routes it again
+after the ECO (trunk record, Section 7). The project's clock report now
+runs at tt as well. Table 10.1 gives the skew and insertion of both trees
+in ``func`` mode from ``make check-final`` of run ``release11`` beside
+``release10``.
+
+.. table:: Table 10.1 Skew and insertion of the final trees
+
+   ======  ======  ========================  ========================
+   corner  clock   release10 (82e60a2)       release11 (bdd6d27)
+   ======  ======  ========================  ========================
+   ss      clk     0.601 ns, 4.811 to 5.412  0.476 ns, 4.935 to 5.411
+   ss      aclk    0.722 ns, 4.738 to 5.460  0.782 ns, 4.706 to 5.488
+   tt      clk     not run                   0.322 ns, 2.748 to 3.070
+   tt      aclk    not run                   0.447 ns, 2.646 to 3.094
+   ff      clk     0.255 ns                  0.224 ns, 1.792 to 2.016
+   ff      aclk    0.242 ns                  0.267 ns, 1.773 to 2.041
+   ======  ======  ========================  ========================
+
+The ``clk`` tree is 0.125 ns narrower at ss, because its earliest
+registers now arrive 0.124 ns later, while the ``aclk`` tree widened by
+0.060 ns at its ends. The ECO trim works on the wires of the route stage
+in both runs, and the restore then rebuilt 764 trunk nets after the trim,
+so the trim balanced trunk wires that the final layout no longer has. How
+much each tree moved through the restore was not measured separately. The
+mean arrivals of the integration notes are 4.877 ns on ``clk`` and
+4.590 ns on ``aclk`` at ss (0.287 ns apart, 0.186 ns in ``release10``).
+The skew target of 250 ps stays missed, and the clock skew row of
+``signoff/pending`` carries these figures.

@@ -675,6 +675,21 @@ Table 7.7 gives the figures on the ECO result of ``release10``.
    ================================  ====================  ==================  ==========
 
 The last difference comes from the via resistances of the two extractions.
+
+In run ``release11`` the stage ran the mode timing itself, and ``make
+check-final`` compared its files with sign-off's::
+
+  [INFO FLW-9691] func mode at ss_100C_1v60: worst setup slack 1.5491 ns at g_lane[3].u_lane/u_arbiter/result[12]$_SDFF_PP0_/D, 19906 endpoints
+  [INFO FLW-9691] shift mode at ss_100C_1v60: worst setup slack 16.6223 ns at u_control/u_stats/capture0_a[26]$_DFFE_PP_/D, 19901 endpoints
+  eco_timing_compare: func: 100 endpoints compared, largest difference -0.0434 ns at u_ring/apply_line_start$_SDFF_PP0_/D
+  eco_timing_compare: shift: 100 endpoints compared, largest difference -0.0613 ns at u_control/u_stats/capture0_a[22]$_DFFE_PP_/D
+  eco_timing_compare: PASS every compared endpoint of func and shift within 0.267 ns
+
+Sign-off gave +1.5508 and +16.6315 ns. The differences are larger than on
+``release10`` because sign-off timed the layout after the restore stage,
+which routed 764 trunk nets again after the ECO's last extraction. Its
+``after slow`` line read -0.4466 ns, on the SCE paths as before, and the
+setup repair again found no violation in either round.
 No sign-off mode times a change of ``scan_en`` itself, and the paths from
 ``scan_en`` to the SCE pins are not judged here. The comparison covers
 setup only.

@@ -491,3 +491,45 @@ stage whole, and the ECO is what takes it apart. Two ways on are open: a
 hold through the ECO that the global router survives (for example the
 trunk made special for the whole stage, outside the incremental global
 routes), or trunk windows reserved before the ECO routes its data nets.
+
+7.5 Release run
+---------------
+
+Run ``release11`` (release 1.4, runs record Section 8.10) repeated trial
+``t6`` stage for stage on the same inputs, and its trunk, route and
+restore sessions gave the same groups, markers and nets as Tables 7.1 and
+7.2 (``release11/trunk_stages.txt``). The two trunk nets left in antenna
+violation after the finishing route got their diodes and were routed
+again with 0 markers and 0 violations, and sign-off's antenna, routing,
+DRC and LVS checks passed on the restored layout. Table 7.3 compares the
+final layout with that of ``release10``.
+
+.. table:: Table 7.3 Clock trunk on the final layout, release10 and release11
+
+   =============================================  ===========  ===========
+   figure                                         release10    release11
+   =============================================  ===========  ===========
+   trunk shapes below met3 beyond pin access      5,757        1,776
+   trunk nets with such shapes                    854          178
+   trunk wire on met2 beyond pin access (um)      12,793       4,223
+   trunk wire on met1 beyond pin access (um)      7,552        2,767
+   trunk shapes below met3 at pin access          18,706       25,385
+   shapes on reserved tracks                      0            0
+   cells missing their padding                    0            0
+   router markers at the end of the stage         0            0
+   =============================================  ===========  ===========
+
+``make check-final`` logged::
+
+  compliance: shapes on reserved tracks 0
+  compliance: clock trunk shapes off met3/met4 beyond pin access 1776
+  compliance: padded cells missing their padding 0
+  compliance: clock nets 854 trunk, 1257 leaf
+  compliance: FAIL 6_final.odb
+
+The trunk rule stays open with this figure. The picture
+``release11_trunk.png`` shows every trunk shape by layer, with the shapes
+below met3 beyond pin access drawn in red. They lie on the 176 nets that
+the finishing session routed without windows after the ECO and on the two
+nets that got diodes. The time of the restore (2,996 s) is the largest
+cost of the method.
