@@ -59,10 +59,11 @@ proc left_count { count } {
 set restore [expr { $::env(TRUNK_MODE) eq "restore" }]
 
 # In a restore the other nets are held, and a second try met the same
-# held wires (trial t6), so a net with a marker goes to the finishing
-# route at once.
+# held wires (trial t6). A net with markers against held data nets
+# therefore takes their wires before its second try, and those nets go to
+# the finishing route, which holds the trunk.
 if { $restore } {
-  set max_tries 1
+  set max_tries 2
 }
 
 # Trunk nets
@@ -166,6 +167,11 @@ foreach obstruction $obstructions {
 # Router markers
 # Markers against the window blockages alone go with the blockages.
 set marked {}
+set blockers {}
+set group_names {}
+foreach net $group {
+  dict set group_names [string map {\\ ""} [$net getName]] 1
+}
 if { ![file exists $report] } {
   utl::error FLW 9705 "detailed_route wrote no report $report"
 }
@@ -186,6 +192,17 @@ foreach line [split $text \n] {
   }
   foreach name $names {
     dict set marked $name 1
+  }
+  set raw_names [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+  foreach name $names {
+    if { ![dict exists $group_names $name] } {
+      continue
+    }
+    foreach other $names raw $raw_names {
+      if { ![dict exists $group_names $other] } {
+        dict set blockers $name $raw 1
+      }
+    }
   }
 }
 if { $violations != [regexp -all -line {^\s*violation type:} $text] } {
@@ -248,6 +265,37 @@ bring_back $others $guides
 if { [llength $held] } {
   wire_keep_release
   wire_keep_compare
+}
+
+# Held data nets in the way of a net to retry
+if { $restore } {
+  set trunk_names {}
+  foreach net $trunk {
+    dict set trunk_names [string map {\\ ""} [$net getName]] 1
+  }
+  set released {}
+  foreach net $retried {
+    set name [string map {\\ ""} [$net getName]]
+    if { ![dict exists $blockers $name] } {
+      continue
+    }
+    foreach other [dict keys [dict get $blockers $name]] {
+      set plain [string map {\\ ""} $other]
+      if { [dict exists $trunk_names $plain] || [dict exists $released $plain] } {
+        continue
+      }
+      set data_net [$block findNet $other]
+      if { $data_net == "NULL" } {
+        set data_net [$block findNet $plain]
+      }
+      if { $data_net == "NULL" || [$data_net isSpecial] || [$data_net getWire] == "NULL" } {
+        continue
+      }
+      odb::dbWire_destroy [$data_net getWire]
+      dict set released $plain 1
+    }
+  }
+  utl::info FLW 9721 "[dict size $released] held data nets with markers against [llength $retried] trunk nets to retry released to the finishing route"
 }
 
 left_count [expr { [llength $pending] - [llength $within] - [llength $given_up] }]
