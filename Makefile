@@ -408,6 +408,12 @@ selftest:
 	! $(PYTHON) scripts/mutant_proof.py --top acc_class_sums \
 	  --replace tests/cases/mutant_sums_carry/acc_class_sums.sv --free 'acc_carry[1]' \
 	  --assume tests/cases/proof_cells/shift_reset.sv --engine pdr --out build/selftest/proof_sums_carry_shift
+	$(PYTHON) scripts/mutant_proof.py --top sums_engine --wrap tests/cases/proof_cells/sums_engine.sv \
+	  --replace tests/cases/mutant_sums_carry/acc_class_sums.sv --free 'u_sums.acc_carry[1]' snapshot_sum \
+	  --assume tests/cases/proof_cells/shift_mode.sv --out build/selftest/proof_sums_carry_shift_mode
+	! $(PYTHON) scripts/mutant_proof.py --top sums_engine --wrap tests/cases/proof_cells/sums_engine.sv \
+	  --replace tests/cases/mutant_sums_carry/acc_class_sums.sv --free 'u_sums.acc_carry[1]' \
+	  --assume tests/cases/proof_cells/shift_mode.sv --out build/selftest/proof_sums_carry_snapshot
 
 # Sign-off, then the own checks; either failing fails the target
 SIGNOFF_ARGS ?=

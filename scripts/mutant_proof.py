@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--replace", required=True, help="mutated copy of one file of rtl/")
     parser.add_argument("--free", nargs="*", default=[],
                         help="registers, flattened names, that may differ; every other register must match")
+    parser.add_argument("--wrap", help="module of tests/cases that joins RTL modules as in their parent; read on both sides")
     parser.add_argument("--assume", help="proof top that instantiates the miter and constrains its inputs")
     parser.add_argument("--depth", type=int, default=16, help="steps of the bounded check and of the induction")
     parser.add_argument("--engine", choices=["induction", "pdr"], default="induction",
@@ -88,11 +89,13 @@ def main():
         if mutated[matches[0]].read_text() == rtl[matches[0]].read_text():
             raise CheckError(f"{replacement} is the same as {rtl[matches[0]]}")
         assume = Path(args.assume).resolve() if args.assume else None
-        for source in [*CELL_MODELS, *rtl, *mutated, *([assume] if assume else [])]:
+        wrap = Path(args.wrap).resolve() if args.wrap else None
+        for source in [*CELL_MODELS, *rtl, *mutated, *([assume] if assume else []), *([wrap] if wrap else [])]:
             if not source.is_file():
                 raise CheckError(f"missing file {source}")
         # slang elaborates only the tree below the top, so the SRAM needs no model
         sources = [path for path in rtl if path.suffix == ".sv"]
+        extra = [wrap] if wrap else []
 
         out = Path(args.out).absolute()
         shown = os.path.relpath(out, ROOT)
@@ -103,8 +106,8 @@ def main():
         # ------------------------------------------------------------------
 
         proof_top = "miter"
-        script = side_script("gold", args.top, sources, args.free)
-        script += side_script("gate", args.top, [mutated[rtl.index(path)] for path in sources], args.free)
+        script = side_script("gold", args.top, [*sources, *extra], args.free)
+        script += side_script("gate", args.top, [*(mutated[rtl.index(path)] for path in sources), *extra], args.free)
         script += """
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
@@ -166,6 +169,8 @@ prep -top {proof_top}
         run_time = f"{time.monotonic() - start:.0f} s"
         held = f", {', '.join(args.free)} free" if args.free else ""
         assumed = f", under {assume.name}" if assume else ""
+        if wrap:
+            assumed += f", joined by {wrap.name}"
         if results == ["bmc PASS", "prove PASS"]:
             print(f"MUTANT PROOF PASS: {replacement} equals the RTL at every output and register of {args.top}"
                   f"{held}, from a start of zeros{assumed}, {args.engine} (depth {args.depth}), {run_time}")
