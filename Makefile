@@ -414,6 +414,9 @@ selftest:
 	! $(PYTHON) scripts/mutant_proof.py --top sums_engine --wrap tests/cases/proof_cells/sums_engine.sv \
 	  --replace tests/cases/mutant_sums_carry/acc_class_sums.sv --free 'u_sums.acc_carry[1]' \
 	  --assume tests/cases/proof_cells/shift_mode.sv --out build/selftest/proof_sums_carry_snapshot
+	$(PYTHON) scripts/lane_gate_check.py --out build/selftest/lane_gate
+	! $(PYTHON) scripts/lane_gate_check.py --replace tests/cases/mutant_lane_gate/crowberry_acc.sv \
+	  --out build/selftest/lane_gate_open
 
 # Sign-off, then the own checks; either failing fails the target
 SIGNOFF_ARGS ?=
