@@ -533,3 +533,51 @@ below met3 beyond pin access drawn in red. They lie on the 176 nets that
 the finishing session routed without windows after the ECO and on the two
 nets that got diodes. The time of the restore (2,996 s) is the largest
 cost of the method.
+
+7.6 Data nets released in the restore
+-------------------------------------
+
+In the restore of ``release11``, 176 trunk nets kept router markers against
+held data wires in their windows and were routed without windows by the
+finishing session. Since commit ``aaa9fae``, a trunk net with markers in a
+restore gets a second try, and the held data nets named with it in those
+markers lose their wires first (``FLW-9721``). They are routed by the
+finishing session, which holds the trunk, as the trunk nets given up are.
+
+Trial ``t7`` ran the new restore stage alone on the ECO result of
+``release11`` (its ``5_4_eco.odb``), at 7 threads where the release ran 8.
+Table 7.4 gives its sessions.
+
+.. table:: Table 7.4 Restore with data nets released, trial t7 on the release11 ECO result
+
+   =======  =====  =============  ==============  ================  =====  ========  ==========  ========
+   session  group  within access  beyond access   markers (window)  retry  released  given up    time (s)
+   =======  =====  =============  ==============  ================  =====  ========  ==========  ========
+   1        88     60             5 on 5 nets     135 (48)          28     36        0           357
+   2        450    370            34 on 33 nets   502 (352)         73     51        7           912
+   3        296    203            38 on 32 nets   632 (387)         62     76        31          868
+   4        82     61             12 on 12 nets   161 (127)         1     1         20          388
+   5        12     6              3 on 3 nets     24 (10)           5     5         1           595
+   6        5      3              2 on 2 nets     5 (5)             0     0         2           241
+   =======  =====  =============  ==============  ================  =====  ========  ==========  ========
+
+Of the 764 trunk nets routed again, 703 ended within pin access and 61
+were given up, against 176 in ``release11``. The first finishing session
+routed 230 nets (the 61 trunk nets and 169 released data nets) with 0
+markers left and put 7 diodes beside pins in antenna violation; the second
+routed their 6 nets with 0 markers and 0 violations. The stage took 4,862
+s, against 2,996 s in ``release11``. The compliance report on its result
+counts 835 trunk shapes below met3 beyond pin access (1,838 um of met2 and
+1,400 um of met1), against 1,776 in ``release11``::
+
+  compliance: shapes on reserved tracks 0
+  compliance: clock trunk shapes off met3/met4 beyond pin access 835
+  compliance: padded cells missing their padding 0
+  compliance: FAIL 5_5_restore.odb
+
+The last try of each of the 61 nets given up left, against other nets,
+markers with a supply rail only (21 nets), with other clock nets only (5),
+with data nets only (5) or with both (1), and 29 nets had no marker
+against another net but
+left the window through its blockages. Those 29 would take the wide
+windows of a third try, which a restore does not give yet.
