@@ -581,3 +581,32 @@ with data nets only (5) or with both (1), and 29 nets had no marker
 against another net but
 left the window through its blockages. Those 29 would take the wide
 windows of a third try, which a restore does not give yet.
+
+Trial ``t8`` ran the same restore with three tries, the third with the
+1.7 um windows of a route, at 4 threads. It used a copy of the trunk
+scripts of commit ``aaa9fae`` with that one setting changed, as
+``flow/trials/trunk/restore/run_third_try.sh`` makes it. Its first six
+sessions met the same groups and markers as those of ``t7``, with 93 nets
+to retry after session 3 where ``t7`` gave up 31. The two wide sessions
+took 57 and 4 nets and gave up 27 and 3. So 30 trunk nets went to the
+finishing route, which routed 205 nets with 0 markers and, after 7 diodes,
+6 more with 0 markers and 0 antenna violations. The stage took 6,577 s at
+4 threads. Table 7.5 compares the three restores on the same ECO result.
+
+.. table:: Table 7.5 Restore of the release11 ECO result, three ways
+
+   ==============================================  ===========  ===========  ===========
+   figure                                          release11    t7           t8
+   ==============================================  ===========  ===========  ===========
+   tries, data nets released                       1, no        2, yes       3, yes
+   trunk nets given up to the finishing route      176          61           30
+   data nets released                              0            169          175
+   trunk shapes below met3 beyond pin access       1,776        835          535
+   trunk wire on met2 beyond pin access (um)       4,223        1,838        1,297
+   trunk wire on met1 beyond pin access (um)       2,767        1,400        977
+   router markers at the end                       0            0            0
+   stage time (s), threads                         2,996, 8     4,862, 7     6,577, 4
+   ==============================================  ===========  ===========  ===========
+
+The release11 column comes from its final layout, the other two from the
+restore result, on which the compliance script was run alone.
