@@ -56,7 +56,8 @@ ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/eco_modes.tcl flow/clock_t
                     flow/rules/wire_keep.tcl flow/trunk/trunk_lib.tcl constraints/crowberry_acc_limits.sdc
 RESTORE_INPUTS   := $(STAMPS)/eco flow/trunk/trunk_route.sh flow/trunk/trunk_group.tcl flow/trunk/trunk_finish.tcl \
                     flow/trunk/trunk_lib.tcl flow/rules/wire_keep.tcl
-FINAL_INPUTS     := $(STAMPS)/restore
+CHECK_ROUTE_INPUTS := $(STAMPS)/restore flow/trunk/route_check.tcl
+FINAL_INPUTS     := $(STAMPS)/check_route
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS]) runs COMMAND unless the sha256
 # of the inputs and settings equals the stamp of the last good run and the
@@ -97,7 +98,7 @@ model-test:
 # Flow stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place cts grt trunk route eco restore final
+.PHONY: synth floorplan gplace place cts grt trunk route eco restore check_route final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -158,7 +159,17 @@ restore: eco
 	  flow/trunk/trunk_route.sh $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_restore.odb $(LOGS) $(REPORTS) restore; \
 	  cp $(RESULTS)/5_5_restore.odb $(RESULTS)/5_route.odb; cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc,TRUNK_THREADS=$(TRUNK_THREADS))
 
-final: restore
+# The whole layout is routed once more with no net held, which checks
+# every rule between nets that separate sessions held.
+check_route: restore
+	$(call stage,check_route,$(CHECK_ROUTE_INPUTS),$(RESULTS)/5_6_check_route.odb,TRUNK_IN=$(RESULTS)/5_5_restore.odb \
+	  TRUNK_OUT=$(RESULTS)/5_6_check_route.odb TRUNK_REPORT=$(REPORTS)/5_6_check_route_drc.rpt \
+	  TRUNK_ANTENNAS=$(REPORTS)/5_6_check_route_antennas.log TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \
+	  $(OPENROAD) -no_splash -threads $(TRUNK_THREADS) -exit flow/trunk/route_check.tcl > $(LOGS)/5_6_check_route.log 2>&1 \
+	  || { echo "check_route: failed; see $(LOGS)/5_6_check_route.log"; exit 1; }; \
+	  cp $(RESULTS)/5_6_check_route.odb $(RESULTS)/5_route.odb,TRUNK_THREADS=$(TRUNK_THREADS))
+
+final: check_route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
 # ----------------------------------------------------------------------
