@@ -607,9 +607,12 @@ the clock pins of Section 7.3, built and checked by run ``release10`` from
 a clean checkout and signed off (SIGNOFF PASS); an earlier build of it, run
 ``release9`` at commit ``1965b27``, failed sign-off on the clock-pin slew
 at tt and one hold path in ``shift`` mode. Release 1.4 is commit
-``bdd6d27``, which routes the clock trunk first and again after the ECO
-(Section 7.5.2), built and checked by run ``release11`` and signed off
-(SIGNOFF PASS). The README gives the figures.
+``dcb52b6``, which routes the clock trunk first and again after the ECO
+(Section 7.5.2), built and checked by run ``release12`` from a clean
+checkout, resumed once after its restore stage as the README states, and
+signed off (SIGNOFF PASS). An earlier build, run ``release11`` at commit ``bdd6d27``, was
+signed off but brought forward twice before its ECO and restore stages.
+The README gives the figures.
 The open items (clock skew and the clock trunk layers) stand with their
 figures in the README and in the pending list of the sign-off
 configuration.
@@ -855,8 +858,15 @@ then the rest of the block are routed, and it must come back shape for
 shape. A trunk net left with a router marker against another net is routed
 again alone with every other net held. The ECO changes clock nets and
 routes them with the rest, so the trunk nets that it leaves beyond pin
-access are routed again in the same way after it. The count of the release
-run is given in the README.
+access are routed again in the same way after it. In that restore every
+other net is routed and held, and a trunk net with a marker against a held
+data net gets a second try after that data net's wires are taken. Trunk
+nets still beyond pin access after two tries, and the data nets taken, are
+routed with the rest while the trunk stays held. A session sees the nets
+that it holds only as special shapes, so the whole layout is then routed
+once more with no net held, which checks and repairs the spacing between
+nets of different sessions. The count of the release run is given in the
+README.
 
 Signal nets are routed on met1 to met4, and met5 carries only the power
 grid. While met5 was open to signals, global routing put single segments of

@@ -607,16 +607,16 @@ in ``func`` mode from ``make check-final`` of run ``release11`` beside
 
 .. table:: Table 10.1 Skew and insertion of the final trees
 
-   ======  ======  ========================  ========================
-   corner  clock   release10 (82e60a2)       release11 (bdd6d27)
-   ======  ======  ========================  ========================
-   ss      clk     0.601 ns, 4.811 to 5.412  0.476 ns, 4.935 to 5.411
-   ss      aclk    0.722 ns, 4.738 to 5.460  0.782 ns, 4.706 to 5.488
-   tt      clk     not run                   0.322 ns, 2.748 to 3.070
-   tt      aclk    not run                   0.447 ns, 2.646 to 3.094
-   ff      clk     0.255 ns                  0.224 ns, 1.792 to 2.016
-   ff      aclk    0.242 ns                  0.267 ns, 1.773 to 2.041
-   ======  ======  ========================  ========================
+   ======  ======  ========================  ========================  ========================
+   corner  clock   release10 (82e60a2)       release11 (bdd6d27)       release12 (dcb52b6)
+   ======  ======  ========================  ========================  ========================
+   ss      clk     0.601 ns, 4.811 to 5.412  0.476 ns, 4.935 to 5.411  0.550 ns, 4.848 to 5.398
+   ss      aclk    0.722 ns, 4.738 to 5.460  0.782 ns, 4.706 to 5.488  0.768 ns, 4.693 to 5.462
+   tt      clk     not run                   0.322 ns, 2.748 to 3.070  0.350 ns, 2.705 to 3.055
+   tt      aclk    not run                   0.447 ns, 2.646 to 3.094  0.440 ns, 2.637 to 3.077
+   ff      clk     0.255 ns                  0.224 ns, 1.792 to 2.016  0.244 ns, 1.763 to 2.007
+   ff      aclk    0.242 ns                  0.267 ns, 1.773 to 2.041  0.263 ns, 1.767 to 2.031
+   ======  ======  ========================  ========================  ========================
 
 The ``clk`` tree is 0.125 ns narrower at ss, because its earliest
 registers now arrive 0.124 ns later, while the ``aclk`` tree widened by
@@ -626,5 +626,12 @@ so the trim balanced trunk wires that the final layout no longer has. How
 much each tree moved through the restore was not measured separately. The
 mean arrivals of the integration notes are 4.877 ns on ``clk`` and
 4.590 ns on ``aclk`` at ss (0.287 ns apart, 0.186 ns in ``release10``).
-The skew target of 250 ps stays missed, and the clock skew row of
-``signoff/pending`` carries these figures.
+In run ``release12`` (release 1.4) the restore after the ECO routed 769
+trunk nets again. Its ``clk``
+tree is 0.074 ns wider than in ``release11`` at ss, because its earliest
+registers arrive 0.087 ns earlier, and its ``aclk`` tree is 0.014 ns
+narrower. The routes of the clock nets differ between the two runs,
+since the ECO and the restore rebuild them; how much of the change comes
+from each stage was not measured. The skew target of 250 ps stays
+missed, and the clock skew row of ``signoff/pending`` carries the
+``release12`` figures.

@@ -610,3 +610,55 @@ finishing route, which routed 205 nets with 0 markers and, after 7 diodes,
 
 The release11 column comes from its final layout, the other two from the
 restore result, on which the compliance script was run alone.
+
+7.7 Release run release12
+-------------------------
+
+Run ``release12`` (runs record Section 8.11) built commit ``aaa9fae``,
+whose restore releases data nets as in trial ``t7``, from an empty build
+folder. The trunk stage routed 853 of 854 trunk nets within pin access in
+469 s, and the full route kept all 853 equal shape for shape (1,868 s).
+``clock_top_aclk_r1100_net`` was again left to the full route, and the
+restore after the route gave it two tries and then the finishing route.
+The ECO rebuilt all 2,111 clock nets in each of its two rounds, and the
+restore after it kept 85 trunk nets and routed 769 again. Table 7.6 gives
+its sessions.
+
+.. table:: Table 7.6 Restore after the ECO, release12
+
+   =======  =====  =============  ==============  ================  =====  ========  ==========  ========
+   session  group  within access  beyond access   markers (window)  retry  released  given up    time (s)
+   =======  =====  =============  ==============  ================  =====  ========  ==========  ========
+   1        88     64             6 on 6 nets     126 (57)          24     29        0           411
+   2        488    391            34 on 32 nets   696 (455)         89     86        8           995
+   3        278    198            37 on 36 nets   538 (380)         41     45        39          658
+   4        63     42             12 on 12 nets   128 (82)          6      7         15          393
+   5        10     4              3 on 3 nets     24 (10)           2      2         4           291
+   6        4      2              2 on 2 nets     7 (6)             1      0         1           229
+   7        1      0              1 on 1 net      4 (3)             0      0         1           148
+   =======  =====  =============  ==============  ================  =====  ========  ==========  ========
+
+So 701 trunk nets ended within pin access and 68 went to the finishing
+route with the 169 released data nets. The first finishing session routed
+the 237 nets with 0 markers and put 2 diodes beside pins in antenna
+violation, and the second routed their 2 nets with 0 markers and 0
+violations. The stage took 4,134 s. The compliance report on the restore
+result counted 697 trunk shapes below met3 beyond pin access.
+
+Sign-off's routing check then failed on the final layout with 13 met3
+spacing misses, each between a trunk net and another net: another trunk
+net in nine, a data net in four::
+
+  FAIL  routing      5 of 6 items passed, 636 s
+          fail rules/Metal_Spacing/met3: 13 in .../routing/violations.txt:
+          clock_region_aclk_14_net and clock_top_aclk_r10101_net at 2040.557 1588.820 um, ...
+
+A session holds every net that it does not route as a special shape, and
+no session or finishing route reported a marker at these places, so the
+router does not judge this spacing against a held shape. Commit ``dcb52b6`` adds the stage ``check_route`` after the
+restore, which routes the whole layout once more with no net held. It
+found the same 13 misses in its first pass and repaired them in its fourth
+(326 s), with 0 markers and 0 antenna violations left. The repair moved
+trunk wires near the misses, and the compliance report rose from 697 to
+724 shapes. Run ``release12`` was resumed at that commit from its restore
+result, as Section 8.11 of the runs record describes.

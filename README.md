@@ -8,51 +8,51 @@ by more than the threshold of its region. The block is one flat sky130hd
 level, `crowberry_acc`, with eight `sky130_sram_1kbyte_1rw1r_32x256_8`
 macros, built for 75 MHz at ss, 1.60 V, 100 C.
 
-![Routed block, run release11](runs/release11_layout.png)
+![Routed block, run release12](runs/release12_layout.png)
 
-The picture shows the routed block of run `release11`, the release run of
-release 1.4 (commit `bdd6d27`, `TAPS` = 2): the stage 1 banks and region
+The picture shows the routed block of run `release12`, the release run of
+release 1.4 (commit `dcb52b6`, `TAPS` = 2): the stage 1 banks and region
 table B in the south row, the stage 2 banks and region table A in the north
 row, the datapath in the channel between them, and the pins by edge. The
-clock trees over the floorplan are in `runs/release11_clock_tree.png`, and
-the clock trunk by layer in `runs/release11_trunk.png`. The
+clock trees over the floorplan are in `runs/release12_clock_tree.png`, and
+the clock trunk by layer in `runs/release12_trunk.png`. The
 RTL was frozen at commit `e42fc39` and the outline is fixed at 2,597.21 x
 1,738.225 um.
 
-**Release 1.4 is commit `bdd6d27`, built by run `release11`: `make signoff SIGNOFF_ARGS=--record` on a clean checkout with an empty build folder, started at `965763d` and brought forward to `827dd56` before its ECO stage and to `bdd6d27` before its restore stage (`runs/README.rst`, Section 8.10). Sign-off gives SIGNOFF PASS** (29 checks passed, none failed or pending). Two of the project's own checks still miss their targets, so `make check-final`, and with it `make signoff`, exits 2: the clock skew (0.476 ns on `clk` and 0.782 ns on `aclk` at ss against 250 ps) and the clock trunk layers (1,776 trunk shapes below met3 on 178 of 854 trunk nets against 0, down from 5,757). Both are listed in `signoff/pending`; `signoff run signoff/crowberry_acc.toml --release` was therefore not run. Release 1.3 (commit `82e60a2`, run `release10`), 1.2 (`38eddcf`, `release8`) and 1.1 (`9729373`, `release6`) were the earlier signed-off releases.
+**Release 1.4 is commit `dcb52b6`, built by run `release12`: `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `aaa9fae` with an empty build folder, resumed once at `dcb52b6` after its restore stage, since its first sign-off failed the routing check on 13 met3 spacing misses that `dcb52b6`'s new route check stage repairs; no file that the earlier stages read differs between the two commits (`runs/README.rst`, Section 8.11). Sign-off gives SIGNOFF PASS** (29 checks passed, none failed or pending). Two of the project's own checks still miss their targets, so `make check-final`, and with it `make signoff`, exits 2: the clock skew (0.550 ns on `clk` and 0.768 ns on `aclk` at ss against 250 ps) and the clock trunk layers (724 trunk shapes below met3 on 78 of 854 trunk nets against 0, down from 1,776 in `release11` and 5,757 in release 1.3). Both are listed in `signoff/pending`; `signoff run signoff/crowberry_acc.toml --release` was therefore not run. Run `release11` (commit `bdd6d27`), an earlier build of release 1.4, was signed off too but brought forward twice while it ran. Later commits change only records and documents. Release 1.3 (commit `82e60a2`, run `release10`), 1.2 (`38eddcf`, `release8`) and 1.1 (`9729373`, `release6`) were the earlier signed-off releases.
 
 ## Targets and results
 
 The targets are those of the specification. Every figure comes from run
-`release11`, release 1.4 at commit `bdd6d27` (brought forward as said
-above). The sign-off record is `runs/signoff.csv`, the summary
-`runs/release11/signoff_summary.txt`; the own checks are those of `make
-check-final` in the same run (`runs/README.rst`, Section 8.10).
+`release12`, release 1.4 at commit `dcb52b6` (resumed as said above). The
+sign-off record is `runs/signoff.csv`, the summary
+`runs/release12/signoff_summary.txt`; the own checks are those of `make
+check-final` in the same run (`runs/README.rst`, Section 8.11).
 
-| target | limit | result, run `release11` at `bdd6d27` |
+| target | limit | result, run `release12` at `dcb52b6` |
 |---|---|---|
 | throughput | 600 Mpixel/s at least | 600.02 Mpixel/s |
 | latency | D + 10 cycles at most | D + 10 on every lane, every run |
 | bench runs | all pass | 10 of 10, on the RTL and both netlists (gate simulation) |
 | coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20; of the three survivors, 22 is proved equal and 5 equal in `func` mode by runs of their own (verification plan, Section 5) |
-| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +1.551 ns worst, every mode and corner; the ECO stage reads +1.549 ns, its worst 100 endpoints of each mode within 0.061 ns of sign-off |
-| hold | 50 ps uncertainty, every corner | +0.046 ns worst |
-| port registers | within 0.5 ns of the mean arrival | pass, 0.563 ns worst from the mean (sign-off figure) |
-| clock-pin slew | 150 ps at tt | 123.5 ps worst |
-| clock skew | 250 ps at ss (own clock report) | 0.476 ns `clk`, 0.782 ns `aclk` at ss, maximum RC; 0.322 / 0.447 ns at tt; 0.224 / 0.267 ns at ff (open) |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20; of the three survivors, 22 is proved equal and 5 equal in `func` and `shift` mode by runs of their own, and 19 is caught by the own lane clock gate check (verification plan, Section 5) |
+| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +1.532 ns worst, every mode and corner; the ECO stage reads +1.568 ns, its worst 100 endpoints of each mode within 0.064 ns of sign-off |
+| hold | 50 ps uncertainty, every corner | +0.049 ns worst |
+| port registers | within 0.5 ns of the mean arrival | pass, 0.546 ns worst from the mean (sign-off figure) |
+| clock-pin slew | 150 ps at tt | 123.2 ps worst |
+| clock skew | 250 ps at ss (own clock report) | 0.550 ns `clk`, 0.768 ns `aclk` at ss, maximum RC; 0.350 / 0.440 ns at tt; 0.244 / 0.263 ns at ff (open) |
 | electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner and mode |
-| SRAM address and mask pin slew | 0.1 ns (own report) | 0 of 24 pins over at every corner; worst 0.0929 ns at ss, 0.054 ns at tt, 0.038 ns at ff |
-| antennas | clean | clean, 6,075 diodes |
+| SRAM address and mask pin slew | 0.1 ns (own report) | 0 of 24 pins over at every corner; worst 0.0927 ns at ss, 0.053 ns at tt, 0.038 ns at ff |
+| antennas | clean | clean, 6,163 diodes |
 | RTL against netlist | equal | pass, and equivalence of the final and synthesized netlists |
 | routing | DRC clean | 0 router violations, kit DRC clean, LVS clean |
-| static IR drop | 3% per rail | 0.34% at 118.1 mW |
+| static IR drop | 3% per rail | 0.34% at 118.2 mW |
 | utilization | 46% at the start | 46% at floorplan; 49.3% of the core with macros (own count) |
 | outline | 1.5:1, long west to east | 2,597.21 x 1,738.225 um die, fixed |
-| size | 38,000 cells planned; corrected to 76,000 at `TAPS` = 2, since the synthesis settings that meet the clock at the slow corner give about twice the cells of the stock mapping (specification Section 6.3); the locked limit is 76,000 cells and 1.5 times that at most | 79,193 synthesized (77,349 counted by sign-off, buffers and ties aside); 89,519 cells in the final layout (own utilization count) |
+| size | 38,000 cells planned; corrected to 76,000 at `TAPS` = 2, since the synthesis settings that meet the clock at the slow corner give about twice the cells of the stock mapping (specification Section 6.3); the locked limit is 76,000 cells and 1.5 times that at most | 79,193 synthesized (77,349 counted by sign-off, buffers and ties aside); 89,520 cells in the final layout (own utilization count) |
 | reserved tracks | 0 block shapes on them | 0 |
 | padding | 0 cells missing it | 0 |
-| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 1,776 on 178 of 854 trunk nets (open; 5,757 on 854 in release 1.3) |
+| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 724 on 78 of 854 trunk nets (open; 1,776 on 178 in `release11`, 5,757 on 854 in release 1.3) |
 | scan | every chain flushes | 9 chains, 9,028 flops, pass |
 | four-state reset run | no unknown control output | pass |
 
@@ -61,42 +61,53 @@ check-final` in the same run (`runs/README.rst`, Section 8.10).
 Release 1.4 routes the clock trunk first. `make route` is now three
 stages: global routing, a trunk stage that routes the 854 trunk nets alone
 in groups with met1 and met2 open only in windows around their pins
-(853 routed within pin access in 483 s), and the route of the rest with
-the whole trunk held and compared shape for shape. After the ECO a restore
+(853 routed within pin access in 469 s), and the route of the rest with
+the whole trunk held and compared shape for shape. The ECO rebuilds every
+clock net in each round, and holding the clock nets through it stopped the
+global router (signal 11), so the hold stays off. After the ECO a restore
 stage routes again every trunk net that the ECO left beyond pin access,
-with every other net held. The route stage leaves 7 trunk shapes beyond
-pin access, all on one net whose dummy loads sit in adjacent rows. The ECO
-rebuilds every clock net in each round, and holding the clock nets through
-it stopped the global router (signal 11), so the hold stays off; the
-restore then routes 764 trunk nets again, and 176 of them meet held data
-wires in their windows and are routed without windows. The final layout
-has 1,776 trunk shapes below met3 beyond pin access, against 5,757 in
-release 1.3 (`runs/trunk_routing.rst`, Section 7; `runs/release11_trunk.png`).
+with every other net held; a trunk net with markers against held data
+nets takes their wires and gets a second try, and the nets still beyond
+pin access after it, with the data nets taken, are routed with the trunk
+held. A last stage, `check_route`, routes the whole layout once more with
+no net held, because a session does not judge the spacing between the
+nets that it routes and those it holds: run `release12`'s first sign-off
+failed on 13 such met3 spacing misses. The final layout has 724 trunk
+shapes below met3 beyond pin access on 78 nets, against 1,776 in
+`release11` and 5,757 in release 1.3 (`runs/trunk_routing.rst`, Sections 7.6
+and 7.7; `runs/release12_trunk.png`). The 68 nets given up after two tries
+meet a supply rail in their windows or cannot fit in them; a third try in
+wider windows left 535 shapes in trial `t8` (Section 7.6), which the flow
+does not take yet.
 
-The ECO stage now also times its result in each sign-off mode, with
-`scan_en` held as sign-off holds it. Its old figure (-0.540 ns in
-`release10`) came from clock-gating checks at scan enable pins, which no
-sign-off mode times; no cell had been added for them.
-`make check-final` compares the stage's worst 100 setup endpoints of each
-mode with sign-off's and fails beyond 2% of the period
-(`runs/eco_repair.rst`, Sections 7.10 and 7.11). The bench now runs a core
-reset with `scan_mode` high, which catches mutant 97, and mutants 22 and 5
-are proved equal to the RTL by runs of their own (5 in `func` mode only).
-Mutant 19 still survives, since only the power shows the lane clock gate.
+The ECO stage also times its result in each sign-off mode, with `scan_en`
+held as sign-off holds it. Its old figure (-0.540 ns in `release10`) came
+from clock-gating checks at scan enable pins, which no sign-off mode times;
+no cell had been added for them. `make check-final` compares the stage's
+worst 100 setup endpoints of each mode with sign-off's and fails beyond 2%
+of the period (`runs/eco_repair.rst`, Sections 7.10 and 7.11). The bench
+runs a core reset with `scan_mode` high, which catches mutant 97. Mutants
+22 and 5 are proved equal to the RTL by runs of their own, 5 in both modes
+(a wrapper joins the class sums and the statistics engine for the `shift`
+mode proof), and mutant 19 is caught by the own lane clock gate check
+(`scripts/lane_gate_check.py`), which reads the lane clock inside the
+design during two bench runs. Sign-off's mutant check still lists 5, 19
+and 22 as survivors, since its bench may not reach inside the design and
+its own proofs do not settle them in time.
 
-| figure | release10 (`82e60a2`) | release11 (`bdd6d27`) |
-|---|---|---|
-| sign-off | PASS (29 checks) | PASS (29 checks) |
-| setup, worst | +1.609 ns | +1.551 ns |
-| ECO setup figure at ss | -0.540 ns (SCE gating checks) | +1.549 ns `func`, +16.622 ns `shift` |
-| hold, worst | +0.035 ns (ff) | +0.046 ns |
-| clock-pin slew at tt | 126.8 ps | 123.5 ps |
-| clock skew at ss, `clk` / `aclk` | 0.601 / 0.722 ns | 0.476 / 0.782 ns (open) |
-| clock trunk shapes below met3 | 5,757 (854 nets) | 1,776 (178 nets) (open) |
-| mutants, whole / control draw | 27 of 30 / 19 of 20 | 27 of 30 / 20 of 20 |
-| power, IR drop | 118.0 mW, 0.34% | 118.1 mW, 0.34% |
-| excepted endpoints | 12 | 16 (two diodes on `rst_n`) |
-| run time | 2 h 08 min, 8 threads | 4 h 15 min, 7 cores |
+| figure | release10 (`82e60a2`) | release11 (`bdd6d27`) | release12 (`dcb52b6`) |
+|---|---|---|---|
+| sign-off | PASS (29 checks) | PASS (29 checks) | PASS (29 checks) |
+| setup, worst | +1.609 ns | +1.551 ns | +1.532 ns |
+| ECO setup figure at ss | -0.540 ns (SCE gating checks) | +1.549 ns `func`, +16.622 ns `shift` | +1.568 ns `func`, +16.482 ns `shift` |
+| hold, worst | +0.035 ns (ff) | +0.046 ns | +0.049 ns |
+| clock-pin slew at tt | 126.8 ps | 123.5 ps | 123.2 ps |
+| clock skew at ss, `clk` / `aclk` | 0.601 / 0.722 ns | 0.476 / 0.782 ns (open) | 0.550 / 0.768 ns (open) |
+| clock trunk shapes below met3 | 5,757 (854 nets) | 1,776 (178 nets) (open) | 724 (78 nets) (open) |
+| mutants, whole / control draw | 27 of 30 / 19 of 20 | 27 of 30 / 20 of 20 | 27 of 30 / 20 of 20 |
+| power, IR drop | 118.0 mW, 0.34% | 118.1 mW, 0.34% | 118.2 mW, 0.34% |
+| excepted endpoints | 12 | 16 (two diodes on `rst_n`) | 14 (one diode on `rst_n`) |
+| run time | 2 h 08 min, 8 threads | 4 h 15 min, 7 cores | 5 h 38 min, 8 threads (4 h 35 min to the stopped sign-off, 1 h 02 min resumed) |
 
 ## Release 1.3
 
@@ -162,7 +173,7 @@ constraints with a delay cell before any synchronizer input within the
 hold margin, the clock trunk routed first and held (trunk, route and
 restore stages), the ECO's setup timing in the sign-off modes, and the
 hand-off views (`make views`) with the generated pin order and integration
-notes. Run `release11` passes the whole sign-off:
+notes. Run `release12` passes the whole sign-off:
 setup and hold at every corner in both modes, clock-pin slew, the port
 registers, electrical limits, DRC, LVS, IR drop, antennas, the RTL check,
 equivalence, gate simulation, crossings and structure. Its own SRAM pin
@@ -171,26 +182,25 @@ comparison of the ECO's setup figures with sign-off pass.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Clock skew is 0.476 ns on `clk` and 0.782 ns on `aclk` at ss in
-  release 1.4 (`release11`), against the specification's 250 ps (0.601
-  and 0.722 ns in `release10`, 1.070 and 0.858 ns in `release8`). The
+- Clock skew is 0.550 ns on `clk` and 0.768 ns on `aclk` at ss in
+  release 1.4 (`release12`), against the specification's 250 ps (0.476
+  and 0.782 ns in `release11`, 0.601 and 0.722 ns in `release10`). The
   fourth attempt lays the trees out whole. On the placement estimate the
   top levels add up to 0.10 ns a level and the region and leaf levels
   about 0.10 ns each; routing widens both trees further, `aclk`'s early
-  registers sit below clock gates, which the trim does not resize, and in
-  `release11` the restore rebuilds 764 trunk nets after the trim has
-  balanced the earlier wires (`runs/clock_tree.rst`, Sections 8 to 10).
-  Listed with these figures.
-- 1,776 clock trunk shapes on 178 of 854 trunk nets (run `release11`;
-  5,757 in `release10`) lie below met3 beyond pin access. The fifth attempt
-  routes the trunk first and holds it through the route (7 shapes left,
-  on one net whose dummy loads sit in adjacent rows), but the ECO rebuilds
-  every clock net in each round, its hold of the clock nets stops the
-  global router, and the restore after it routes 176 trunk nets without
-  windows because held data wires fill their windows
-  (`runs/trunk_routing.rst`, Section 7). Listed with this figure.
-- Mutants 5 (in `shift` mode) and 19 survive (verification plan,
-  Section 5).
+  registers sit below clock gates, which the trim does not resize, and
+  the restore after the ECO routes 769 trunk nets again after the trim
+  has balanced the earlier wires (`runs/clock_tree.rst`, Sections 8 to 10).
+- 724 clock trunk shapes on 78 of 854 trunk nets (run `release12`;
+  1,776 in `release11`, 5,757 in `release10`) lie below met3 beyond pin
+  access. The trunk is routed first and held through the route, but the
+  ECO rebuilds every clock net in each round and its hold of the clock
+  nets stops the global router, so the restore routes 769 trunk nets
+  again; 68 of them still meet a supply rail, another clock net or the
+  edge of their windows after two tries and are routed without windows
+  (`runs/trunk_routing.rst`, Sections 7.6 and 7.7).
+- Sign-off's mutant check lists 5, 19 and 22 as survivors; each is proved
+  equal or caught by an own check (verification plan, Section 5).
 
 Run `release5`, the first through the new ECO stage, failed the clock-pin
 slew at tt (21 pins, worst 196 ps) because moved registers landed on leaves
@@ -201,7 +211,9 @@ slew check on the output port `flag_data[6]` (1.507 ns against 1.5 ns),
 which the ECO had skipped as a port; `release8` carries that fix. Run
 `release9` failed as described above; `release10` carries both fixes. The
 trial `t6`, on the global route of `release10`, was the first through the
-trunk stage, and its ECO with the clock hold on stopped the global router. The
+trunk stage, and its ECO with the clock hold on stopped the global router.
+Trials `t7` and `t8` ran the restore with data nets released, and with a
+third try, on the ECO result of `release11`. The
 run records are in `runs/README.rst` (Section 8), with one record for each
 closure class in `runs/clock_tree.rst`, `runs/trunk_routing.rst` and
 `runs/eco_repair.rst`, and the views in `runs/final/views.rst`.
@@ -215,8 +227,8 @@ through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, scan
 chains), `signoff run --early` on the placed database and the floorplan
 check. `make signoff` rebuilds every stage to GDS (synthesis, floorplan,
-placement, clock tree, global route, trunk, route, ECO, restore,
-finishing), writes the hand-off views
+placement, clock tree, global route, trunk, route, ECO, restore, route
+check, finishing), writes the hand-off views
 (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and
 runs the whole sign-off, then the own checks of the final layout
 (`make check-final`: compliance report, utilization, clock skew and
