@@ -127,7 +127,7 @@ grt: cts
 
 # The clock trunk nets are routed alone in groups, with met1 and met2 open
 # only in windows around their pins, before any other net is routed.
-TRUNK_THREADS ?= 8
+TRUNK_THREADS ?= 10
 
 trunk: grt
 	$(call stage,trunk,$(TRUNK_INPUTS),$(RESULTS)/5_1_trunk.odb,TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \

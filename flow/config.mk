@@ -32,7 +32,7 @@ export SDC_FILE           = $(PROJECT_DIR)/constraints/crowberry_acc_func.sdc
 export ACC_SDC_FILE       = $(SDC_FILE)
 export ACC_SCAN_EN_FREE   = 1
 
-export NUM_CORES          = 8
+export NUM_CORES          = 10
 
 # ----------------------------------------------------------------------
 # Corners

@@ -9,6 +9,7 @@ module acc_class_sums (
   input  logic         scan_en,
 
   input  logic         st_ls,
+  input  logic         st_take,
   input  logic [7:0]   st_valid,
   input  logic [23:0]  st_class,
   input  logic [95:0]  st_mag,
@@ -31,6 +32,7 @@ module acc_class_sums (
 
   logic [7:0]  valid_q;
   logic        ls_q;
+  logic        take_q;
   logic [7:0]  class_hot [8];
   logic [11:0] mag_q [8];
   logic        input_clk;
@@ -39,9 +41,11 @@ module acc_class_sums (
     if (core_rst) begin
       valid_q <= '0;
       ls_q    <= 1'b0;
+      take_q  <= 1'b0;
     end else begin
       valid_q <= st_valid;
       ls_q    <= st_ls;
+      take_q  <= st_take;
     end
   end
 
@@ -69,6 +73,7 @@ module acc_class_sums (
   // added into the accumulator in the next stage.
   logic        any_p;
   logic        ls_p;
+  logic        take_p;
   logic [14:0] part_sum [8];
   logic [14:0] part_carry [8];
   logic [3:0]  part_count [8];
@@ -76,11 +81,13 @@ module acc_class_sums (
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      any_p <= 1'b0;
-      ls_p  <= 1'b0;
+      any_p  <= 1'b0;
+      ls_p   <= 1'b0;
+      take_p <= 1'b0;
     end else begin
-      any_p <= |valid_q;
-      ls_p  <= ls_q;
+      any_p  <= |valid_q;
+      ls_p   <= ls_q;
+      take_p <= take_q;
     end
   end
 
@@ -184,10 +191,11 @@ module acc_class_sums (
 
   logic snap_clk;
 
-  // the engine reads the snapshot only after a line start has loaded it
+  // Only a line start that begins a pass loads the snapshot, so the
+  // snapshot stays fixed while the engine reads it.
   acc_clock_gate u_snap_gate (
     .clk       (clk),
-    .enable    (ls_p),
+    .enable    (take_p),
     .scan_en   (scan_en),
     .gated_clk (snap_clk)
   );
@@ -204,7 +212,7 @@ module acc_class_sums (
     if (core_rst) begin
       snapshot_taken <= 1'b0;
     end else begin
-      snapshot_taken <= ls_p;
+      snapshot_taken <= take_p;
     end
   end
 

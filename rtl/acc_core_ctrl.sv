@@ -110,12 +110,25 @@ module acc_core_ctrl (
     .gated_clk (copy_clk)
   );
 
-  always_ff @(posedge copy_clk) begin
+  // D and the active table change only when a start is taken or an
+  // apply, with RUNNING and APPLY.PENDING, so a start that a stop or an
+  // AXI reset cancels leaves both as they were. PITCH and TABLE_SEL
+  // cannot change while the start waits (Section 4.1).
+  logic commit_clk;
+
+  acc_clock_gate u_commit_gate (
+    .clk       (clk),
+    .enable    (thresh_commit || apply_taken || core_rst),
+    .scan_en   (scan_en),
+    .gated_clk (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
     if (core_rst) begin
       pitch_d      <= D_DEFAULT;
       active_table <= 1'b0;
     end else begin
-      if (start_load) begin
+      if (thresh_commit) begin
         pitch_d <= 7'((12'(pitch) + 12'd8) >> 4);
       end
       active_table <= table_sel;

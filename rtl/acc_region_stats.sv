@@ -171,9 +171,9 @@ module acc_region_stats (
   // Capture registers at the read faces
   // ------------------------------------------------------------------
 
-  // The port 0 read flags are cleared by the aclk-side reset that also
-  // holds the port 0 select, so a read already issued is still captured
-  // when the clk side enters reset first.
+  // The port 0 read flags follow the port 0 select alone, which the
+  // aclk-side reset holds inactive, so a read that the select has issued
+  // is always captured, whichever side enters reset first.
   logic        read0_a;
   logic        read0_b;
   logic        read1_a;
@@ -185,13 +185,8 @@ module acc_region_stats (
   logic [31:0] capture1_b;
 
   always_ff @(posedge clk) begin
-    if (port_reset) begin
-      read0_a <= 1'b0;
-      read0_b <= 1'b0;
-    end else begin
-      read0_a <= !port0_csb_a && port0_web_a;
-      read0_b <= !port0_csb_b && port0_web_b;
-    end
+    read0_a <= !port0_csb_a && port0_web_a;
+    read0_b <= !port0_csb_b && port0_web_b;
   end
 
   always_ff @(posedge clk) begin
@@ -230,6 +225,7 @@ module acc_region_stats (
   // Class sums and engine
   // ------------------------------------------------------------------
 
+  logic         st_take;
   logic         snapshot_taken;
   logic [95:0]  snapshot_count;
   logic [183:0] snapshot_sum;
@@ -239,6 +235,7 @@ module acc_region_stats (
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .st_ls          (st_ls),
+    .st_take        (st_take),
     .st_valid       (st_valid),
     .st_class       (st_class),
     .st_mag         (st_mag),
@@ -251,6 +248,7 @@ module acc_region_stats (
     .clk            (clk),
     .core_rst       (core_rst),
     .st_ls          (st_ls),
+    .st_take        (st_take),
     .snapshot_taken (snapshot_taken),
     .snapshot_count (snapshot_count),
     .snapshot_sum   (snapshot_sum),

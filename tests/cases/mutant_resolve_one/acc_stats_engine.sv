@@ -9,6 +9,7 @@ module acc_stats_engine (
 
   // class sums
   input  logic         st_ls,
+  output logic         st_take,
   input  logic         snapshot_taken,
   input  logic [95:0]  snapshot_count,
   input  logic [183:0] snapshot_sum,
@@ -316,8 +317,9 @@ module acc_stats_engine (
         end
       endcase
 
-      // a new line start restarts the pass on the new snapshot
-      if (st_ls && (state != START)) begin
+      // a line start begins a pass only when none is running, so a
+      // pass always finishes on its own snapshot
+      if (st_take) begin
         pass_pending <= pending;
         state        <= WAIT_SNAPSHOT;
       end
@@ -335,7 +337,8 @@ module acc_stats_engine (
     end
   end
 
-  assign busy = (state != IDLE);
+  assign busy    = (state != IDLE);
+  assign st_take = st_ls && (state == IDLE);
 
   // ------------------------------------------------------------------
   // Threshold sets

@@ -30,6 +30,7 @@ module sums_engine (
   output logic [95:0]  thresh
 );
 
+  logic         st_take;
   logic         snapshot_taken;
   logic [95:0]  snapshot_count;
   logic [183:0] snapshot_sum;
@@ -39,6 +40,7 @@ module sums_engine (
     .core_rst       (core_rst),
     .scan_en        (scan_en),
     .st_ls          (st_ls),
+    .st_take        (st_take),
     .st_valid       (st_valid),
     .st_class       (st_class),
     .st_mag         (st_mag),
@@ -51,6 +53,7 @@ module sums_engine (
     .clk            (clk),
     .core_rst       (core_rst),
     .st_ls          (st_ls),
+    .st_take        (st_take),
     .snapshot_taken (snapshot_taken),
     .snapshot_count (snapshot_count),
     .snapshot_sum   (snapshot_sum),
