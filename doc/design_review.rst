@@ -138,7 +138,7 @@ the current design.
    * - R9
      - No RSZ-0090 in run ``release10``. Each SRAM input has a driver of its own, kept out of the repairs, and an address or mask driver fed slower than 0.20 ns at ss gets a second driver before it (5 in ``release10``). The address and mask pins are at most 0.0935 ns at ss (0 of 24 over the 0.1 ns project figure), 0.054 ns at tt and 0.039 ns at ff, and the electrical check of sign-off passes at every corner. Nets into the held drivers on which the resizer stops (RSZ-3006, RSZ-3009, met in ``release9``) get a buffer at their driver or stay out of the round's repairs.
    * - R10
-     - Run ``release12`` meets setup at ss (+1.532 ns worst) and hold at every corner in both modes (+0.049 ns) after extraction, macro pin paths included. The ECO stage's own setup figures in each mode lie within 0.064 ns of sign-off's on the worst 100 endpoints (``make check-final``).
+     - Run ``release12`` meets setup at ss (+1.532 ns worst) and hold at every corner in both modes (+0.049 ns) after extraction, macro pin paths included. Both figures are estimates, because the SRAM's timing views are typical only. The ECO stage's own setup figures in each mode lie within 0.064 ns of sign-off's on the worst 100 endpoints (``make check-final``).
    * - C1
      - Bench run ``resets`` passes at commit ``b32c463`` (sign-off run ``bench_b32c463``), with the flag outputs checked to the cycle at each reset, and the crossings check of run ``final`` passes in both modes.
    * - C2

@@ -256,11 +256,12 @@ after ``aresetn`` rises". That cycle is counted at the valid: the slave
 first samples valids at B3. An access presented in the first ``aclk``
 cycle after the release is held by the master until its handshake at B5.
 
-An apply that is pending when ``aresetn`` falls is taken only when its line
-start reaches the apply point (cycle s + D + 4, specification Section 4.2)
-at or before A3, where the reset clears ``APPLY.PENDING``. The line is then
-processed with the new settings and ``STATUS.ACTIVE_TABLE`` shows the
-swapped table. An apply whose apply point comes after A3 is discarded: the
+An apply that is pending when ``aresetn`` falls is taken only when cycle
+s + D + 4, in which its line start reaches the apply point (specification
+Section 4.2), ends at or before A3, where the reset clears
+``APPLY.PENDING``. The line is then processed with the new settings and
+``STATUS.ACTIVE_TABLE`` shows the swapped table. An apply whose cycle
+s + D + 4 begins at A3 or later is discarded: the
 line in flight completes with the settings with which it started and the
 active table is kept. Either way the datapath stops, no later line is
 accepted, and the next start loads every setting again.

@@ -92,8 +92,7 @@ lane, at every pitch and every phase, and at every ``TAPS`` value.
 -------------------
 
 Malformed input is passed as described above and counted, but not reshaped.
-While the datapath is running, the register ``LINE_ERRORS`` counts these
-events, saturating at 65,535:
+The register ``LINE_ERRORS`` counts these events, saturating at 65,535:
 
 #. an accepted line with ``pix_valid`` low in one or more of its cycles,
    counted once for the line;
@@ -101,6 +100,12 @@ events, saturating at 65,535:
    covers a line cut short by the next line start);
 #. one or more valid words outside any line, counted once between two line
    starts.
+
+Event 1 is counted for every accepted line through its end, also after a
+stop, and events 2 and 3 while the datapath is running, with lines and line
+starts taken as they are on the pins, accepted or not. A core reset clears
+the line tracking, so the valid words of a line that crosses it count once
+as event 3 if they arrive after the datapath has started again.
 
 Statistics and thresholds depend on the time between line starts
 (Section 3.6). After a line start less than 272 cycles from the previous
@@ -296,10 +301,14 @@ each class:
 The thresholds so computed become active at the start of line m + 2. Line
 m + 2 is therefore judged with the statistics of line m and earlier. Line
 starts that the block does not accept (datapath stopped) do not start a
-statistics pass. After a core reset M_k is 0. When the datapath starts
+statistics pass. The statistics of the last line of a run are processed
+during the first accepted line of the next run, unless a core reset comes
+between. After a core reset M_k is 0. When the datapath starts
 (Section 4.1), the active thresholds are computed from the current means
 with the newly loaded gains and offsets, so that every line is judged with
-thresholds that match its settings. Alpha is at most 8. Because the mean
+thresholds that match its settings. Alpha is at most 8. A pass uses the
+ALPHA that the core holds while it runs, so the pass during a line that took
+an apply uses the new value. Because the mean
 holds eight fraction bits and the update is rounded, it settles within
 2^(alpha - 1) / 256 of a steady line mean, half a count at alpha = 8, where
 an integer mean would stall up to 2^alpha counts away.
@@ -337,16 +346,18 @@ requests a start and sets ``APPLY.PENDING``. Once the core is idle (no
 accepted line in flight and no passed word left in the pipeline), it copies
 D, every LANE, CLASS, ALPHA and TABLE_SEL value, computes the thresholds from
 its current means, clears ``APPLY.PENDING`` and sets ``STATUS.RUNNING``. On an
-idle core this takes at most 64 cycles from the write's response. Line starts
+idle core this takes at most 64 cycles from the write's response. The
+response cycle w is the ``clk`` cycle in which ``BVALID`` rises. Line starts
 that reach the west pins after ``STATUS.RUNNING`` reads 1 are accepted.
 
 Writing ``CTRL.ENABLE`` = 0 stops the datapath: line starts that arrive more
 than 8 cycles after the write's response are not accepted, the line in
 flight completes with its fixed latency, and ``STATUS.IDLE`` reads 1 once its
-last word has left the east pins. A stop before the start has been taken
-cancels it and clears ``APPLY.PENDING``. A stop also discards an apply that
-is still pending, since the next start loads every setting. A write of
-``CTRL.ENABLE`` = 1 while the datapath is running changes nothing.
+last word has left the east pins. Line starts from the write's response up
+to 8 cycles after it may or may not be accepted. A stop before the start has
+been taken cancels it and clears ``APPLY.PENDING``. A stop also discards an
+apply that is still pending, since the next start loads every setting. A
+write of ``CTRL.ENABLE`` = 1 while the datapath is running changes nothing.
 
 D is the integer pitch delay floor(P + 1/2), computed from PITCH
 (P in 1/16 pixel) as (PITCH + 8) >> 4. It changes the latency, so the core
@@ -418,7 +429,8 @@ it inside the core. An AXI read of the active table and the datapath's read
 of the same word meet on different macro ports and both return the stored
 word. The write of a statistics result and an AXI read of ``MEAN`` in the same
 cycle return the old or the new value; the order is free. ``THRESH`` shows
-the active thresholds, which change only at a line start.
+the active thresholds, which change only at a line start and read the new set
+from cycle s + D + 8 for a line that starts on the pins in cycle s.
 
 5. Clocks, resets and modes
 ===========================
