@@ -8,13 +8,15 @@ set track_origin   0.46
 set reserved_pitch 3.68
 set reserved_width 0.30
 
+# A shape on a reserved track within this of a macro face is counted apart,
+# to name its cause. It is counted all the same.
+set face_zone      5.0
+
 # Shapes of a clock trunk net below met3 (or on met5) count as pin access
 # when they lie inside the box of one of the net's own pins grown by this.
 set access_reach   2.0
 set clock_layers   {met3 met4}
 set listed_max     50
-
-set script_dir [file dirname [file normalize [info script]]]
 
 proc stop { text } {
   puts "compliance: $text"
@@ -69,17 +71,6 @@ foreach path $inputs {
   }
 }
 
-# The face extension is the flow's own setting, read from its script.
-set flow_tracks [file join $script_dir .. flow floorplan reserved_tracks.tcl]
-if { [catch { set handle [open $flow_tracks] } message] } {
-  stop "cannot read $flow_tracks"
-}
-set flow_text [read $handle]
-close $handle
-if { ![regexp -line {^\s*set\s+face_reach\s+([0-9.]+)\s*$} $flow_text -> face_reach] } {
-  stop "no face_reach setting in $flow_tracks"
-}
-
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
@@ -111,7 +102,7 @@ if { $met4 == "NULL" } {
 set half  [expr { int(round($reserved_width * $dbu / 2.0)) }]
 set pitch [expr { int(round($reserved_pitch * $dbu)) }]
 set first [expr { int(round($track_origin * $dbu)) }]
-set reach [expr { int(round($face_reach * $dbu)) }]
+set zone  [expr { int(round($face_zone * $dbu)) }]
 
 set centres {}
 for { set centre $first } { $centre + $half <= [$die xMax] } { incr centre $pitch } {
@@ -128,7 +119,7 @@ foreach centre $centres {
 }
 
 # ----------------------------------------------------------------------
-# Interruption list
+# Macro outlines on the tracks
 # ----------------------------------------------------------------------
 
 set macros {}
@@ -138,6 +129,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Per track: {y_lo y_hi macro} of every macro that crosses it
+set outlines {}
+dict for {name inst} $macros {
+  set box [$inst getBBox]
+  foreach centre $centres {
+    if { [$box xMax] > $centre - $half && [$box xMin] < $centre + $half } {
+      dict lappend outlines $centre [list [$box yMin] [$box yMax] $name]
+    }
+  }
+}
+
+# Length covered by a list of {lo hi} spans, overlaps counted once
+proc covered_length { spans } {
+  set total 0
+  set top   {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span lo hi
+    if { $top eq {} || $lo >= $top } {
+      incr total [expr { $hi - $lo }]
+      set top $hi
+    } elseif { $hi > $top } {
+      incr total [expr { $hi - $top }]
+      set top $hi
+    }
+  }
+  return $total
+}
+
+set interrupted 0
+dict for {centre spans} $outlines {
+  incr interrupted [covered_length $spans]
+}
+
+# ----------------------------------------------------------------------
+# Interruption list
+# ----------------------------------------------------------------------
+
 set handle [open $::env(CHECK_TRACKS)]
 set rows   [split [read $handle] \n]
 close $handle
@@ -146,6 +174,8 @@ set gaps        {}
 set listed      {}
 set summary     {}
 set bad_rows    {}
+set extended    0
+set extension   0
 set header_seen 0
 set number      0
 foreach row $rows {
@@ -182,8 +212,8 @@ foreach row $rows {
   set lo     [expr { int(round($lo_um * $dbu)) }]
   set hi     [expr { int(round($hi_um * $dbu)) }]
 
-  # Each span must sit on a track, over a macro that crosses it, and reach
-  # past a face by at most the flow's extension.
+  # A span is the floorplan's opening in the keep-out. It excuses no shape,
+  # but it must match the macros, or the report is of another floorplan.
   set problem {}
   if { ![dict exists $is_track $centre] } {
     set problem "x is not a reserved track"
@@ -191,11 +221,13 @@ foreach row $rows {
     set problem "no macro $name"
   } else {
     set box [[dict get $macros $name] getBBox]
+    set past [expr { max(0, [$box yMin] - $lo) + max(0, $hi - [$box yMax]) }]
     if { [$box xMax] <= $centre - $half || [$box xMin] >= $centre + $half } {
       set problem "$name does not cross the track"
-    } elseif { $lo > [$box yMin] || $lo < [$box yMin] - $reach
-               || $hi < [$box yMax] || $hi > [$box yMax] + $reach } {
-      set problem "span is not the macro outline plus at most $face_reach um at a face"
+    } elseif { $lo > [$box yMin] || $hi < [$box yMax] } {
+      set problem "span does not cover the outline of $name"
+    } elseif { $past > 0 && [llength $pins] == 0 } {
+      set problem "span reaches past a face with no macro pin at the track"
     } elseif { [dict exists $listed $centre,$name] } {
       set problem "listed twice"
     }
@@ -206,6 +238,10 @@ foreach row $rows {
   }
   dict set listed $centre,$name [list $centre $lo $hi $name $pins]
   dict lappend gaps $centre [list $lo $hi]
+  if { $past > 0 } {
+    incr extended
+    incr extension $past
+  }
 }
 if { !$header_seen } {
   stop "$::env(CHECK_TRACKS) has no header"
@@ -213,78 +249,77 @@ if { !$header_seen } {
 if { $summary eq {} } {
   stop "$::env(CHECK_TRACKS) has no summary line"
 }
+if { [dict size $listed] + [llength $bad_rows] == 0 } {
+  stop "$::env(CHECK_TRACKS) lists no interruption"
+}
 
 # every crossing of a macro and a track is listed
-set unlisted 0
-dict for {name inst} $macros {
-  set box [$inst getBBox]
-  foreach centre $centres {
-    if { [$box xMax] > $centre - $half && [$box xMin] < $centre + $half
-         && ![dict exists $listed $centre,$name] } {
-      incr unlisted
+dict for {centre spans} $outlines {
+  foreach span $spans {
+    set name [lindex $span 2]
+    if { ![dict exists $listed $centre,$name] } {
       lappend bad_rows "no interruption listed for $name at x = [um $centre]"
     }
   }
 }
 
-# Merged spans per track, and the interrupted length
-set interrupted 0
+set opened 0
 dict for {centre spans} $gaps {
-  set merged {}
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span lo hi
-    if { [llength $merged] && $lo <= [lindex $merged end 1] } {
-      lset merged end 1 [expr { max([lindex $merged end 1], $hi) }]
-    } else {
-      lappend merged [list $lo $hi]
-    }
-  }
-  dict set gaps $centre $merged
-  foreach span $merged {
-    incr interrupted [expr { [lindex $span 1] - [lindex $span 0] }]
-  }
+  incr opened [covered_length $spans]
 }
 lassign $summary count_tracks count_keepouts count_length
 if { $count_tracks != [llength $centres] } {
   lappend bad_rows "summary gives $count_tracks tracks, the die has [llength $centres]"
 }
-if { abs($count_length * $dbu - $interrupted) > 1 } {
-  lappend bad_rows "summary gives $count_length um interrupted, the listed spans add up to [um $interrupted] um"
+if { abs($count_length * $dbu - $opened) > 1 } {
+  lappend bad_rows "summary gives $count_length um interrupted, the listed spans add up to [um $opened] um"
 }
 
-# Length of a span on a track outside every interruption
-proc outside_length { centre lo hi } {
-  global gaps
-  set length [expr { $hi - $lo }]
-  if { [dict exists $gaps $centre] } {
-    foreach span [dict get $gaps $centre] {
-      lassign $span gap_lo gap_hi
-      set covered [expr { min($hi, $gap_hi) - max($lo, $gap_lo) }]
-      if { $covered > 0 } {
-        incr length -$covered
-      }
-    }
-  }
-  return $length
-}
+# ----------------------------------------------------------------------
+# Shapes on reserved tracks
+# ----------------------------------------------------------------------
 
-# Tracks that a box overlaps outside the interruptions
-proc reserved_hits { xl yl xh yh } {
+# Tracks whose x span a box overlaps
+proc reserved_hits { xl xh } {
   global first pitch half is_track
   set hits {}
   set k [expr { int(floor(double($xl - $half - $first) / $pitch)) }]
   for { set centre [expr { $first + $k * $pitch }] } { $centre - $half < $xh } { incr centre $pitch } {
-    if { $xh > $centre - $half && $xl < $centre + $half && [dict exists $is_track $centre]
-         && [outside_length $centre $yl $yh] > 0 } {
+    if { $xh > $centre - $half && $xl < $centre + $half && [dict exists $is_track $centre] } {
       lappend hits $centre
     }
   }
   return $hits
 }
 
-# ----------------------------------------------------------------------
-# Shapes on reserved tracks
-# ----------------------------------------------------------------------
+# Where a shape lies along its track, as {face|inside|elsewhere text}. A
+# face is the south or north edge of a macro that the track crosses.
+proc track_place { centre yl yh } {
+  global outlines zone
+  set nearest {}
+  set inside  {}
+  if { [dict exists $outlines $centre] } {
+    foreach outline [dict get $outlines $centre] {
+      lassign $outline lo hi name
+      foreach face [list $lo $hi] side {south north} {
+        set distance [expr { max(0, $yl - $face, $face - $yh) }]
+        if { $distance <= $zone && ($nearest eq {} || $distance < [lindex $nearest 0]) } {
+          set nearest [list $distance "$name $side face, [um $distance] um"]
+        }
+      }
+      if { $yl >= $lo && $yh <= $hi } {
+        set inside "inside $name"
+      }
+    }
+  }
+  if { $nearest ne {} } {
+    return [list face [lindex $nearest 1]]
+  }
+  if { $inside ne {} } {
+    return [list inside $inside]
+  }
+  return {elsewhere elsewhere}
+}
 
 # Wire and via shapes of a net: {via|wire layer xl yl xh yh}, where the
 # layer of a via is its bottom and top layer joined by a dash
@@ -319,11 +354,13 @@ proc wire_shapes { net } {
   return $shapes
 }
 
+# Hits as {kind place net layer track box where}
 set track_hits {}
 proc track_hit { kind net layer xl yl xh yh } {
   global track_hits
-  foreach centre [reserved_hits $xl $yl $xh $yh] {
-    lappend track_hits [list $kind $net $layer [um $centre] [box_text $xl $yl $xh $yh]]
+  foreach centre [reserved_hits $xl $xh] {
+    lassign [track_place $centre $yl $yh] place where
+    lappend track_hits [list $kind $place $net $layer [um $centre] [box_text $xl $yl $xh $yh] $where]
   }
 }
 
@@ -355,13 +392,15 @@ foreach net [$block getNets] {
         if { "met4" ni $layers } {
           continue
         }
+        set kind  via
         set layer [join $layers -]
       } elseif { [$sbox getTechLayer] != $met4 } {
         continue
       } else {
+        set kind  wire
         set layer met4
       }
-      track_hit special [$net getName] $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+      track_hit $kind "[$net getName] (special)" $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
     }
   }
 }
@@ -375,6 +414,15 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+}
+
+set hit_split {}
+foreach key {wire via pin face inside elsewhere} {
+  dict set hit_split $key 0
+}
+foreach hit $track_hits {
+  dict incr hit_split [lindex $hit 0]
+  dict incr hit_split [lindex $hit 1]
 }
 
 # ----------------------------------------------------------------------
@@ -711,10 +759,14 @@ out ""
 out "Definitions"
 out "  reserved tracks  x = $track_origin + k * $reserved_pitch um, $reserved_width um wide, inside the die"
 out "  track shape      a met4 wire, a via with a met4 layer (by its whole box), a special wire or via with"
-out "                   a met4 layer, or a met4 block pin, overlapping a track's x span where no listed"
-out "                   interruption covers it"
-out "  interruption     a listed span on a track over a macro that crosses it, from its outline to at most"
-out "                   $face_reach um past a face (face_reach of flow/floorplan/reserved_tracks.tcl)"
+out "                   a met4 layer, or a met4 block pin, overlapping a track's x span anywhere on the die;"
+out "                   only the macros' own master geometry is not a block shape"
+out "  macro face       the south or north edge of a macro outline that the track crosses; a track shape"
+out "                   within $face_zone um of one is split out as at a face, and counted like any other"
+out "  interrupted      reserved track length inside macro outlines, overlaps counted once"
+out "  interruption     a listed keep-out opening on a track over a macro that crosses it, covering its"
+out "                   outline and reaching past a face only where a macro met4 pin is listed; it"
+out "                   excuses no shape"
 out "  clock trunk      every net of the clock network from the ports [join $clock_ports {, }] except leaf"
 out "                   nets, whose loads are only register or macro clock pins (antenna diodes and"
 out "                   unconnected dummy loads aside)"
@@ -732,8 +784,10 @@ out [format "  %-50s %d" "input problems" $count_inputs]
 out ""
 out "Figures"
 out [format "  %-50s %d" "reserved tracks" [llength $centres]]
-out [format "  %-50s %d" "listed interruptions" [dict size $listed]]
 out [format "  %-50s %s um" "reserved track interrupted by macros" [um $interrupted]]
+out [format "  %-50s %d" "listed interruptions" [dict size $listed]]
+out [format "  %-50s %d" "listed spans extended past a face" $extended]
+out [format "  %-50s %s um" "listed extension past the faces" [um $extension]]
 out [format "  %-50s %d" "routed nets" $wired_nets]
 out [format "  %-50s %d trunk, %d leaf" "clock nets traced" [llength $trunk_nets] [llength $leaf_nets]]
 out [format "  %-50s %d" "trunk nets without routing" $unrouted]
@@ -743,8 +797,17 @@ dict for {layer length} $trunk_length {
   out [format "  %-50s %s um" "trunk wire on $layer beyond pin access" [um $length]]
 }
 out [format "  %-50s %d cells, %d pairs" "padded cells and judged neighbour pairs" $padded_count $pairs]
+out ""
+out "Shapes on reserved tracks by kind and place"
+out [format "  %-50s %d" "wires" [dict get $hit_split wire]]
+out [format "  %-50s %d" "vias" [dict get $hit_split via]]
+out [format "  %-50s %d" "block pins" [dict get $hit_split pin]]
+out [format "  %-50s %d" "at a macro face (within $face_zone um)" [dict get $hit_split face]]
+out [format "  %-50s %d" "inside a macro outline" [dict get $hit_split inside]]
+out [format "  %-50s %d" "elsewhere" [dict get $hit_split elsewhere]]
 
-listing "Shapes on reserved tracks: kind, net, layer, track x (um), box (um)" $track_hits
+listing "Shapes on reserved tracks: kind, net, layer, track x (um), box (um), place" \
+  [lmap hit $track_hits { lreplace $hit 1 1 }]
 listing "Clock trunk shapes off met3/met4: net, layer, length (um), reach past the nearest pin (um), box (um)" $trunk_hits
 listing "Padding misses: west cell, east cell, gap (um), row y (um)" $padding_hits
 listing "Input problems" [lmap problem $problems { list $problem }]
@@ -764,11 +827,13 @@ set handle [open $::env(CHECK_REPORT) w]
 puts $handle [join $report_lines \n]
 close $handle
 
-puts "compliance: shapes on reserved tracks $count_tracks"
+puts [format "compliance: shapes on reserved tracks %d (wires %d, vias %d, pins %d; at macro faces %d, inside macros %d, elsewhere %d)" \
+  $count_tracks {*}[lmap key {wire via pin face inside elsewhere} { dict get $hit_split $key }]]
 puts "compliance: clock trunk shapes off met3/met4 beyond pin access $count_trunk"
 puts "compliance: padded cells missing their padding $count_padding"
 puts "compliance: input problems $count_inputs"
-puts "compliance: reserved track interrupted by macros [um $interrupted] um on [dict size $listed] spans"
+puts "compliance: reserved track interrupted by macros [um $interrupted] um"
+puts "compliance: listed interruptions [dict size $listed], $extended extended past a face by [um $extension] um"
 puts "compliance: clock nets [llength $trunk_nets] trunk, [llength $leaf_nets] leaf"
 puts "compliance: report [file normalize $::env(CHECK_REPORT)]"
 puts "compliance: $verdict [file tail $design]"

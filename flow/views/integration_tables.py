@@ -261,7 +261,9 @@ def reserved_tracks(path, run, commit):
     wanted = [
         ("reserved tracks", r"^\s*reserved tracks\s+(\d+)\s*$"),
         ("interrupted spans", r"^\s*listed interruptions\s+(\d+)\s*$"),
+        ("spans extended past a face", r"^\s*listed spans extended past a face\s+(\d+)\s*$"),
         ("reserved track interrupted by macros (um)", r"^\s*reserved track interrupted by macros\s+([0-9.]+) um\s*$"),
+        ("keep-out opened past the faces (um)", r"^\s*listed extension past the faces\s+([0-9.]+) um\s*$"),
     ]
     rows = []
     for label, pattern in wanted:
@@ -270,12 +272,6 @@ def reserved_tracks(path, run, commit):
             fail(f"no '{label}' line in {path}")
         value = float(match.group(1))
         rows.append([label, f"{value:,.3f}" if "um" in label else f"{int(value):,}"])
-    spans = [line for line in report.splitlines() if re.match(r"^\s+\d+\.\d+\s+\d+\.\d+\s+\d+\.\d+\s+\d+\.\d+\s+\S", line)]
-    extended = sum(1 for line in spans if len(line.split()) > 5)
-    reach = re.search(r"at most\s+([0-9.]+) um past a face", report)
-    if not reach:
-        fail(f"no face extension stated in {path}")
-    rows.insert(2, [f"spans extended {reach.group(1)} um past a face", f"{extended:,}"])
     counts = []
     block = re.search(r"^Counts\n(.*?)\n\n", report, re.M | re.S)
     result = re.search(r"^Result (PASS|FAIL)$", report, re.M)

@@ -207,7 +207,7 @@ puts "wrote [file join $cases_dir utilization_low]"
 # ----------------------------------------------------------------------
 
 # One SRAM with a din0 pin on the reserved track at x = 210.22 um, so that
-# the interruption there reaches below the macro face. Two rows of
+# the floorplan opens the keep-out there below the macro face. Two rows of
 # cells with the clock tree clk -> root_buf -> clk_trunk -> (gate0,
 # leaf_buf) -> (gclk, clk_leaf) -> flops.
 set die      {0 0 600000 520000}
@@ -310,9 +310,10 @@ lassign [pin_centre gate0 GCLK] cx cy
 lassign [pin_centre ff2 CLK] fx fy
 add_paths gclk [list [list met1 [list $cx $cy] M1M2_PR [list $cx $fy] [list $fx $fy] M1M2_PR]]
 
-# data0 climbs to met4 and runs on the reserved track at x = 210.22 um up
-# into the face extension below the macro
+# data0 climbs to met4 below the macro's south face. The clean case runs it
+# on the free met4 track east of the reserved one at x = 210.22 um.
 set track 210220
+set free_track [expr { $track + 920 }]
 set face  {}
 foreach line [split $interruptions \n] {
   if { [lindex $line 0] == "210.220" } {
@@ -325,14 +326,16 @@ if { $face == {} || $face >= $macro_y } {
 lassign [pin_centre ff0 Q] qx qy
 lassign [pin_centre and0 A] nx ny
 
-proc data0_paths { low } {
-  global qx qy nx ny track macro_y
+proc data0_paths { column low high } {
+  global qx qy nx ny
   return [list \
-    [list met1 [list $qx $qy] M1M2_PR [list $qx 40000] M2M3_PR [list $track 40000] [list $track $low] \
-       M3M4_PR [list $track [expr { $macro_y + 500 }]]] \
+    [list met1 [list $qx $qy] M1M2_PR [list $qx 40000] M2M3_PR [list $column 40000] [list $column $low] \
+       M3M4_PR [list $column $high]] \
     [list met1 [list $qx $qy] [list $nx $qy] [list $nx $ny]]]
 }
-add_paths data0 [data0_paths [expr { $face + 200 }]]
+set stub_low  [expr { $face + 200 }]
+set stub_high [expr { $macro_y + 500 }]
+add_paths data0 [data0_paths $free_track $stub_low $stub_high]
 
 lassign [pin_centre ff1 Q] fx fy
 lassign [pin_centre wide0 A1] wx wy
@@ -345,11 +348,24 @@ write_case compliance_clean compliance_case [list reserved_tracks.rpt $tracks_te
 # Compliance failures
 # ----------------------------------------------------------------------
 
-# data0 starts 2 um further south on the reserved track, out of the face
-# extension
-add_paths data0 [data0_paths [expr { $face - 2000 }]]
+# data0 on the reserved track up to the din0 pin, inside the floorplan's
+# opening below the face
+add_paths data0 [data0_paths $track $stub_low $stub_high]
+write_case compliance_face compliance_case [list reserved_tracks.rpt $tracks_text]
+
+# data0 on the reserved track 40 um south of the macro, and a met4 block
+# pin on the reserved track at x = 74.06 um
+add_paths data0 [data0_paths $track 45000 60000]
+set probe_net   [odb::dbNet_create $block probe]
+set probe_bterm [odb::dbBTerm_create $probe_net probe]
+$probe_bterm setIoType INPUT
+set probe_pin [odb::dbBPin_create $probe_bterm]
+odb::dbBox_create $probe_pin [$tech findLayer met4] 73910 0 74210 1000
+$probe_pin setPlacementStatus PLACED
 write_case compliance_track compliance_case [list reserved_tracks.rpt $tracks_text]
-add_paths data0 [data0_paths [expr { $face + 200 }]]
+odb::dbBTerm_destroy $probe_bterm
+odb::dbNet_destroy $probe_net
+add_paths data0 [data0_paths $free_track $stub_low $stub_high]
 
 # clk_trunk from root_buf to leaf_buf moved down to met2
 set moved_trunk [list \
@@ -371,5 +387,14 @@ $ff0 setLocation {*}[at 1 10]
 # An interruption list with a line the parser does not know
 set broken [string map {"reserved tracks" "reserved track count"} $tracks_text]
 write_case compliance_report compliance_case [list reserved_tracks.rpt $broken]
+
+# An interruption list with its header and summary only
+set empty {}
+foreach line [split $tracks_text \n] {
+  if { ![string is double -strict [lindex $line 0]] } {
+    lappend empty $line
+  }
+}
+write_case compliance_empty compliance_case [list reserved_tracks.rpt [join $empty \n]]
 
 file delete -force $scratch

@@ -47,11 +47,25 @@ compliance() {
     openroad -no_splash -threads 4 -exit scripts/compliance.tcl
 }
 
-run compliance_clean   0 '^compliance: PASS'                                       compliance compliance_clean
-run compliance_track   1 '^compliance: shapes on reserved tracks [1-9]'            compliance compliance_track
-run compliance_trunk   1 '^compliance: clock trunk shapes .* [1-9][0-9]*$'         compliance compliance_trunk
-run compliance_padding 1 '^compliance: padded cells missing their padding [1-9]'   compliance compliance_padding
-run compliance_report  1 'is not an interruption'                                  compliance compliance_report
+# the clean case with an interruption list that does not exist
+compliance_unlisted() {
+  CHECK_DEF=tests/cases/compliance_clean/compliance_case.def \
+  CHECK_TRACKS=tests/cases/compliance_clean/missing.rpt \
+  CHECK_LIBS="$slow_lib $lib/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib" \
+  CHECK_REPORT=$out/compliance_unlisted.rpt \
+    openroad -no_splash -threads 4 -exit scripts/compliance.tcl
+}
+
+run compliance_clean    0 '^compliance: PASS'                                          compliance compliance_clean
+run compliance_face     1 '^compliance: shapes on reserved tracks [1-9].*at macro faces [1-9]' \
+                                                                                      compliance compliance_face
+run compliance_track    1 '^compliance: shapes on reserved tracks [1-9].*pins [1-9].*elsewhere [1-9]' \
+                                                                                      compliance compliance_track
+run compliance_trunk    1 '^compliance: clock trunk shapes .* [1-9][0-9]*$'            compliance compliance_trunk
+run compliance_padding  1 '^compliance: padded cells missing their padding [1-9]'      compliance compliance_padding
+run compliance_report   1 'is not an interruption'                                     compliance compliance_report
+run compliance_empty    1 'lists no interruption'                                      compliance compliance_empty
+run compliance_unlisted 1 '^compliance: missing input .*missing.rpt'                   compliance_unlisted
 
 # ----------------------------------------------------------------------
 # Clock skew
