@@ -45,9 +45,11 @@
       "+test=regions",
       "+test=apply_race",
       "+test=malformed",
+      "+test=close_start",
       "+test=registers",
       "+test=core_reset",
       "+test=axi_reset",
+      "+test=start",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

@@ -107,11 +107,18 @@ starts taken as they are on the pins, accepted or not. A core reset clears
 the line tracking, so the valid words of a line that crosses it count once
 as event 3 if they arrive after the datapath has started again.
 
-Statistics and thresholds depend on the time between line starts
-(Section 3.6). After a line start less than 272 cycles from the previous
-one, the thresholds of that line and the next are not specified, and an apply
-may be taken one line later than Section 4.2 states. Flags and differences of
-every other line follow this specification.
+A line start begins the statistics pass of the line before it only when no
+pass is running (Section 3.6). The statistics of line m are therefore left
+out when line m + 1 starts less than 190 cycles after the line start that
+began the running pass. That line start is the one of line m, unless it
+found a pass running too, so only a line cut short by the next line start
+loses its statistics. After a line start less than 272 cycles from the
+previous one, the thresholds of that line and the next are not specified.
+A pending apply is taken at the first accepted line start that comes 195 or
+more cycles after a line start that began a pass with the apply pending,
+which after such line starts can be more than one line later than
+Section 4.2 states. Flags and differences of every other line follow this
+specification.
 
 3. Function
 ===========
@@ -287,8 +294,8 @@ The active table changes only by an apply (Section 4.2).
 
 For each class k, the block adds up, over one line, the count N_k and the
 sum S_k of min(mL, mR) of every compared pixel of that class, in all lanes.
-The statistics of line m are processed during line m + 1, in this order for
-each class:
+The statistics of line m are processed during line m + 1, unless they are
+left out (Section 2.3), in this order for each class:
 
 #. If N_k > 0, the line mean is Q = floor(256 S_k / N_k), a 12.8
    fixed-point value, and the running mean M_k (20 bits, 12.8) becomes
@@ -313,10 +320,11 @@ holds eight fraction bits and the update is rounded, it settles within
 2^(alpha - 1) / 256 of a steady line mean, half a count at alpha = 8, where
 an integer mean would stall up to 2^alpha counts away.
 
-The statistics pass of line m begins within 16 cycles after the line start
-of line m + 1 has passed the centre delay (cycle s + D + 4 for a line start
-in cycle s on the pins), and it ends before the thresholds of line m + 2 are
-needed when line starts are 272 or more cycles apart.
+A line start in cycle s on the pins that finds no pass running begins the
+pass of the line before it in cycle s + D + 9. The pass takes 190 cycles,
+updates M_k in cycle s + D + 39 + 21k and has ended by cycle s + D + 199,
+before the thresholds of the next line are needed when line starts are 272
+or more cycles apart. A line start that finds a pass running begins none.
 
 4. Configuration and control
 ============================
@@ -343,12 +351,18 @@ and new values.
 
 The datapath is stopped after either reset. Writing ``CTRL.ENABLE`` = 1
 requests a start and sets ``APPLY.PENDING``. Once the core is idle (no
-accepted line in flight and no passed word left in the pipeline), it copies
+accepted line in flight and no passed word left in the pipeline) and no
+statistics pass is running, it copies
 D, every LANE, CLASS, ALPHA and TABLE_SEL value, computes the thresholds from
-its current means, clears ``APPLY.PENDING`` and sets ``STATUS.RUNNING``. On an
-idle core this takes at most 64 cycles from the write's response. The
-response cycle w is the ``clk`` cycle in which ``BVALID`` rises. Line starts
-that reach the west pins after ``STATUS.RUNNING`` reads 1 are accepted.
+its current means, clears ``APPLY.PENDING`` and sets ``STATUS.RUNNING``.
+``STATUS.RUNNING`` reads 1 at most 64 cycles after the latest of the write's
+response, the cycle in which the core becomes idle, and cycle s + D + 199 for
+the last accepted line start in cycle s. The response cycle w is the ``clk``
+cycle in which ``BVALID`` rises. ``STATUS`` shows the new D and
+``ACTIVE_TABLE`` from the same cycle as ``STATUS.RUNNING``, and
+``APPLY.PENDING`` reads 0 from the next ``aclk`` cycle. A start that a stop or
+an AXI reset cancels before then leaves D and ``ACTIVE_TABLE`` unchanged. Line
+starts that reach the west pins after ``STATUS.RUNNING`` reads 1 are accepted.
 
 Writing ``CTRL.ENABLE`` = 0 stops the datapath: line starts that arrive more
 than 8 cycles after the write's response are not accepted, the line in

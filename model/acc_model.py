@@ -107,6 +107,21 @@ APPLY_DECISION = 48
 RESET_DELAY = 2
 RESET_RELEASE_AXI = 6
 
+# A statistics pass begins when a line start reaches cycle s + D + 9 with
+# no pass running, and the engine is free again from s + D + 199. A line
+# start that finds a pass running begins none, so the statistics of the
+# line that it ends are left out.
+PASS_BEGIN = 9
+PASS_END = 199
+
+# the pass writes the mean of the last class in cycle s + D + 186
+MEAN_END = 187
+
+# A start is taken when the write's response has come, the core is idle and
+# no pass runs, and STATUS shows it at most this many cycles after the
+# latest of the three.
+START_BOUND = 64
+
 # apply capture point relative to s_m + D, by policy
 APPLY_CAPTURE = {"nominal": 4, "early": 35, "late": -28}
 
@@ -244,6 +259,7 @@ class AccModel:
         self.clamp = 0
         self.current_line = None
         self.stats_line = None
+        self.pass_end = 0
         self.previous_start = None
         self.pin_line_end = None
         self.orphan_seen = False
@@ -263,8 +279,7 @@ class AccModel:
         self.events.setdefault(cycle, []).append((epoch, action, arguments))
 
     def idle(self):
-        return (not self.running and self.start_request is None
-                and self.current_line is None
+        return (not self.running and self.current_line is None
                 and self.cycle > self.last_output)
 
     def lane_settings(self):
@@ -360,8 +375,10 @@ class AccModel:
         previous = self.stats_line
         self.stats_line = line
         self.current_line = line
-        self.schedule(now + line.delay + PASS_DELAY, self.statistics_pass, line, previous)
-        self.schedule(now + line.delay + APPLY_DECISION, self.apply_decision, line)
+        if now + line.delay + PASS_BEGIN >= self.pass_end:
+            self.pass_end = now + line.delay + PASS_END
+            self.schedule(now + line.delay + PASS_DELAY, self.statistics_pass, line, previous)
+            self.schedule(now + line.delay + APPLY_DECISION, self.apply_decision, line)
 
     def statistics_pass(self, line, previous):
         if previous is not None:
@@ -373,7 +390,8 @@ class AccModel:
                 half = 1 << (alpha - 1) if alpha > 0 else 0
                 mean = self.means[k]
                 self.means[k] = (mean + ((quotient - mean + half) >> alpha)) & 0xFFFFF
-        self.mark_busy("mean", line.start + line.delay + 4, line.start + MIN_LINE_PERIOD)
+        self.mark_busy("mean", line.start + line.delay + 4,
+                       max(line.start + MIN_LINE_PERIOD, line.start + line.delay + MEAN_END))
         self.next_thresholds = self.thresholds_for(self.core_classes)
         if self.next_thresholds != self.active_thresholds and self.thresh_open is None:
             self.thresh_open = line.start + line.delay + 4
@@ -489,6 +507,7 @@ class AccModel:
             self.schedule(self.cycle + 1, self.take_start, request)
             return
         self.start_request = None
+        ready = max(request["time"], self.last_output + 1, self.pass_end)
         self.core_delay = (self.pitch + 8) >> 4
         self.core_lanes = self.lane_settings()
         self.core_classes = list(self.classes)
@@ -503,14 +522,19 @@ class AccModel:
         if not self.keep_stats:
             self.stats_line = None
         request["taken"] = self.cycle
-        self.close_thresh(request["time"] + 64)
-        self.control_log.append(("start", request["earliest"], request["time"]))
+        request["ready"] = ready
+        self.close_thresh(ready + START_BOUND)
+
+        # A start that waits for the core or for a pass shows nothing
+        # before the cycle in which it could be taken.
+        begin = request["earliest"] if ready == request["time"] else ready
+        self.control_log.append(("start", begin, ready))
         for group in ("status", "pending", "thresh", "active"):
-            self.mark_busy(group, request["earliest"], request["time"] + 64,
-                           ("start", request["earliest"]))
+            self.mark_busy(group, begin, ready + START_BOUND, ("start", request["earliest"]))
 
     def idle_for_start(self):
-        return self.current_line is None and self.cycle > self.last_output
+        return (self.current_line is None and self.cycle > self.last_output
+                and self.cycle >= self.pass_end)
 
     def stop(self, earliest, latest):
         self.running = False

@@ -208,6 +208,7 @@ class Case:
         self.defects = set()
         self.delays = set()
         self.notes = []
+        self.open_lines = set()
 
     # pixel stream
 
@@ -406,6 +407,12 @@ class Case:
             cycle += 1
         model.finalize()
         result["end"] = cycle
+
+        # lines whose thresholds the specification leaves open
+        for line in model.line_log:
+            if line.start in self.open_lines:
+                first = line.start + line.delay + L0
+                model.uncertain.update(range(first, first + LINE_LENGTH))
         return result
 
     # checks of the schedule against the bands of the specification
@@ -1059,6 +1066,90 @@ def case_malformed():
 
 
 # ----------------------------------------------------------------------
+# close_start
+# ----------------------------------------------------------------------
+
+def case_close_start():
+    case = Case("close_start", "line starts 18 to 271 cycles after the one before, each "
+                "followed by well-formed lines judged with the means, MEAN read back, and a "
+                "start written on an idle core while the statistics pass of its last line runs")
+    rng = random.Random(1212)
+    pitch = 1024
+    delay = delay_of(pitch)
+    classes = [(0, 16), (400, 8), (150, 48), (300, 24), (50, 40), (250, 32), (100, 20), (350, 12)]
+    table = band_table(table_columns([delay]), lambda lane, column: ((column - 70) // 14) % 8)
+    case.configure(pitch=pitch, alpha=2, classes=classes, lanes=[constant_lane(0)] * LANES,
+                   table_sel=1, tables=[(1, table)])
+
+    def noise():
+        return [[rng.randrange(4096) for _ in range(LINE_LENGTH)] for _ in range(LANES)]
+
+    def put(start, length=LINE_LENGTH):
+        case.line(start, noise(), length=length)
+
+    # Each block is a line A, a line B that the next line start C cuts
+    # after a spacing, and lines D, E and F. C and D have open thresholds.
+    # E is judged with the means after A, B when it is kept, and C, and
+    # MEAN is read once the pass during F is over. The first block, with
+    # two lines before it, is the input of a spacing of 120 cycles.
+    first = case.start()
+    starts = [first, first + 300]
+    for line_start in starts:
+        put(line_start)
+    for spacing in (120, 18, 114, 130, 146, 162, 174, 178, 189, 190, 271):
+        a = starts[-1] + (300 if len(starts) == 2 else 400)
+        b = a + 300
+        c = b + spacing
+        d, e, f = c + 300, c + 600, c + 900
+        put(a)
+        put(b, min(spacing, LINE_LENGTH))
+        for line_start in (c, d, e, f):
+            put(line_start)
+        starts += [a, b, c, d, e, f]
+        case.open_lines.update((c, d))
+        case.read(ADDR_MEAN, at=f + MIN_LINE_PERIOD + 4)
+        for k in range(1, 8):
+            case.read(ADDR_MEAN + 4 * k)
+    case.stop(starts[-1] + 24)
+    case.wait_idle(starts[-1] + LINE_LENGTH + delay + L0 + 16)
+
+    # Start on an idle core while a pass runs, at D = 86 and with gains of
+    # 0, so that no threshold depends on statistics held across the stops.
+    # The stop comes early in line 1, whose next line start it refuses.
+    pitch = 1376
+    delay = delay_of(pitch)
+    case.configure(pitch=pitch, classes=[(offset, 0) for offset, _ in classes])
+    first = case.start()
+    put(first)
+    line_1 = first + 300
+    stop_at = line_1 + 10
+    cut = line_1 + 40
+    put(line_1, cut - line_1)
+    case.write(ADDR_CTRL, 0, at=stop_at)
+    idle_at = cut - 1 + delay + L0 + 1
+    case.wait_idle(idle_at)
+
+    # ENABLE = 1 once the core is idle, while the pass of line 0 runs up
+    # to s1 + D + 199. STATUS still reads stopped 66 cycles after the
+    # write's response, and a line start 70 cycles after it is refused.
+    enable_at = case.even(idle_at + 34)
+    case.write(ADDR_CTRL, 1, at=enable_at)
+
+    # the testbench's write on an idle bus has its response 5 cycles later
+    response = enable_at + 5
+    case.read(ADDR_STATUS, at=enable_at + 66)
+    case.poll(ADDR_STATUS, RUNNING, RUNNING, within=line_1 + delay + 199 + 64 - enable_at)
+    refused = response + 70
+    put(cut, refused - cut)
+    put(refused)
+    later = [refused + 300 + MIN_LINE_PERIOD * n for n in range(3)]
+    for line_start in later:
+        put(line_start)
+    case.final_reads(later[-1], delay)
+    return case
+
+
+# ----------------------------------------------------------------------
 # core_reset
 # ----------------------------------------------------------------------
 
@@ -1304,7 +1395,7 @@ def case_registers():
 # ----------------------------------------------------------------------
 
 CASES = (case_workload, case_pitch, case_phase, case_regions, case_apply_race,
-         case_malformed, case_core_reset, case_axi_reset, case_registers)
+         case_malformed, case_close_start, case_core_reset, case_axi_reset, case_registers)
 
 
 def main():

@@ -274,6 +274,63 @@ def test_apply_at_axi_reset():
               (0 if taken else 1, not taken, 2))
 
 
+def test_close_line_start():
+    # D = 9 and alpha = 0, so MEAN[0] holds the last line that was
+    # processed. Line 0 gives min(mL, mR) = 3 (Q = 768), and line 1, cut by
+    # line 2 with the same pattern, gives 5 (Q = 1280). The pass of line 0
+    # begins at the line start of line 1 and runs 190 cycles, so line 1 is
+    # left out when line 2 starts less than 190 cycles after it.
+    low = [[1000 + 3 * (c % 2) for c in range(256)]] + [[500] * 256] * 7
+    high = [[1000 + 5 * (c % 2) for c in range(256)]] + [[500] * 256] * 7
+    for spacing, kept in ((189, False), (190, True)):
+        model = started_model(144, [(0, 0, 0, 0, 0)] * 8, [(40, 0)] * 8, 0x88888880, alpha=0)
+        send_line(model, low, blanking=44)
+        for column in range(spacing):
+            model.step(1, 1 if column == 0 else 0, [high[t][column] for t in range(8)])
+        send_line(model, high, blanking=300)
+        check("line start %d cycles after a cut line: statistics of the cut line %s"
+              % (spacing, "kept" if kept else "left out"),
+              model.read(ADDR_MEAN)[0], 1280 if kept else 768)
+
+    # Line starts 100, 80 and 20 cycles apart after one that began a pass:
+    # that pass still runs 180 cycles later, so only the last line start,
+    # 200 cycles after it, begins another.
+    model = started_model(144, [(0, 0, 0, 0, 0)] * 8, [(40, 0)] * 8, 0x88888880, alpha=0)
+    send_line(model, low, blanking=44)
+    begun = []
+    for length in (100, 80, 20, 256):
+        before = model.pass_end
+        for column in range(length):
+            model.step(1, 1 if column == 0 else 0, [low[t][column] for t in range(8)])
+        begun.append(model.pass_end != before)
+    check("passes begun by line starts 0, 100, 180 and 200 cycles after a pass began",
+          begun, [True, False, False, True])
+
+
+def test_start_after_pass():
+    # D = 86. Line 1 takes the pass of line 0, and a stop refuses the line
+    # start that cuts line 1 after 40 words. ENABLE = 1 written once the
+    # core is idle waits for the pass, which ends at s1 + D + 199.
+    model = started_model(1376, [(0, 0, 0, 0, 0)] * 8, [(40, 0)] * 8, 0)
+    values = [1000] * 8
+    send_line(model, [[1000] * 256] * 8, blanking=44)
+    line_1 = model.cycle
+    for column in range(40):
+        if column == 20:
+            model.write(ADDR_CTRL, 0)
+        model.step(1, 1 if column == 0 else 0, values)
+    for column in range(256):
+        if column == 120:
+            write = model.cycle
+            model.write(ADDR_CTRL, 1)
+            request = model.start_request
+        model.step(1, 1 if column == 0 else 0, values)
+    idle(model, 300)
+    check("start on an idle core waits for the pass of the last line",
+          (write > line_1 + 40 + 86 + 10, request["ready"], request["taken"]),
+          (True, line_1 + 86 + 199, line_1 + 86 + 199))
+
+
 def main():
     test_weights()
     test_interpolation()
@@ -281,6 +338,8 @@ def main():
     test_large_mean()
     test_latency()
     test_apply_at_axi_reset()
+    test_close_line_start()
+    test_start_after_pass()
     passed = sum(1 for _, good in results if good)
     failed = len(results) - passed
     print("%d passed, %d failed" % (passed, failed))

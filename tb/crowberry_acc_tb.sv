@@ -1822,6 +1822,94 @@ module crowberry_acc_tb;
     scan_mode = 1'b0;
   endtask
 
+  // Table reads with the handshake in each aclk cycle from `first` to
+  // `last` aclk cycles after R1 of a core reset of four aclk cycles, on
+  // both tables. Each read follows a read of another word of the same
+  // table, so a response that still carries the previous word shows. A
+  // write at the same point is stored with OKAY on the shadow table B,
+  // and refused on table A, which is active before and after each reset.
+  function automatic logic [31:0] sweep_word(bit table_b, int index);
+    return 32'h3744_3525 ^ (32'(table_b) << 28) ^ 32'(index & 255);
+  endfunction
+
+  function automatic logic [31:0] previous_word(bit table_b);
+    return 32'h0503_4470 ^ (32'(table_b) << 28);
+  endfunction
+
+  task automatic sweep_core_reset_table_read(int first, int last);
+    logic [31:0] data;
+    logic [31:0] stored;
+    logic [31:0] want_data;
+    logic [12:0] base;
+    logic [12:0] word_addr;
+    logic [1:0]  resp;
+    logic [1:0]  want;
+    bit          aborted;
+    bit          refused;
+    int          at;
+    int          handshake;
+
+    // table B words while A is active, then table A words while B is
+    // active, then a core reset makes A active again
+    write_expect(ADDR_CTRL, 32'h0, OKAY);
+    poll(ADDR_STATUS, 32'h2, 32'h3);
+    at = next_even(cyc() + 8);
+    schedule_core_reset(at, 4);
+    wait_cycle(at + 8 + 12);
+    write_expect(ADDR_TABLE_B + 13'(4 * 20), previous_word(1'b1), OKAY);
+    for (int j = first; j <= last; j++)
+      write_expect(ADDR_TABLE_B + 13'(4 * (64 + j - first)), sweep_word(1'b1, j), OKAY);
+    write_expect(ADDR_TABLE_SEL, 32'h1, OKAY);
+    write_expect(ADDR_CTRL, 32'h1, OKAY);
+    poll(ADDR_STATUS, 32'h11, 32'h11);
+    write_expect(ADDR_TABLE_A + 13'(4 * 20), previous_word(1'b0), OKAY);
+    for (int j = first; j <= last; j++)
+      write_expect(ADDR_TABLE_A + 13'(4 * (64 + j - first)), sweep_word(1'b0, j), OKAY);
+    write_expect(ADDR_CTRL, 32'h0, OKAY);
+    poll(ADDR_STATUS, 32'h2, 32'h3);
+
+    for (int table_b = 0; table_b <= 1; table_b++) begin
+      base = table_b ? ADDR_TABLE_B : ADDR_TABLE_A;
+      for (int j = first; j <= last; j++) begin
+        word_addr = base + 13'(4 * (64 + j - first));
+        stored    = sweep_word(table_b, j);
+
+        // read
+        read_expect(base + 13'(4 * 20), previous_word(table_b));
+        at        = next_even(cyc() + 24);
+        handshake = at + 2 * j;
+        refused   = (handshake >= at + 4 && handshake < at + 12);
+        want      = refused ? SLVERR : OKAY;
+        want_data = refused ? 32'h0 : stored;
+        schedule_core_reset(at, 4);
+        axi_read(word_addr, handshake - 4, data, resp, aborted);
+        if (read_handshake != handshake)
+          fail($sformatf("table %s read planned %0d aclk cycles after R1 taken at %0d, not %0d",
+                         table_b ? "B" : "A", j, read_handshake, handshake));
+        else if (resp != want || data != want_data)
+          fail($sformatf("table %s read taken %0d aclk cycles after R1 of a core reset: %s 0x%08h, expected %s 0x%08h (previous read 0x%08h)",
+                         table_b ? "B" : "A", j, resp_name(resp), data, resp_name(want), want_data,
+                         previous_word(table_b)));
+        wait_cycle(at + 8 + 12);
+
+        // write at the same point
+        at        = next_even(cyc() + 24);
+        handshake = at + 2 * j;
+        want      = (refused || !table_b) ? SLVERR : OKAY;
+        schedule_core_reset(at, 4);
+        axi_write(word_addr, ~stored, 4'hf, handshake - 4, resp, aborted);
+        if (write_handshake != handshake)
+          fail($sformatf("table %s write planned %0d aclk cycles after R1 taken at %0d, not %0d",
+                         table_b ? "B" : "A", j, write_handshake, handshake));
+        else if (resp != want)
+          fail($sformatf("table %s write taken %0d aclk cycles after R1 of a core reset: %s, expected %s",
+                         table_b ? "B" : "A", j, resp_name(resp), resp_name(want)));
+        wait_cycle(at + 8 + 12);
+        read_expect(word_addr, (resp == OKAY) ? ~stored : stored);
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     int d;
     int start;
@@ -1862,6 +1950,7 @@ module crowberry_acc_tb;
     sweep_core_reset_table(-6, 24);
     sweep_first_access_after_core_reset(-5, 4);
     sweep_scan_mode_core_reset(-1, 5);
+    sweep_core_reset_table_read(-4, 9);
     reference_check(1024, REF_THRESHOLD);
   endtask
 
@@ -2155,6 +2244,157 @@ module crowberry_acc_tb;
   endtask
 
   // ====================================================================
+  // Directed: start
+  // ====================================================================
+
+  // Both resets at their minimum length, then TABLE_SEL = 1, P = 40.0
+  // (D = 40) and CLASS[0] = 100 written and a start requested. The start
+  // is taken with THRESH[0] = 100, RUNNING, D = 40 and table B active.
+  localparam logic [31:0] STATUS_STARTED = 32'h2800_0011;
+  localparam logic [31:0] STATUS_STOPPED = 32'h2800_0012;
+
+  task automatic start_after_resets(output int w);
+    int at;
+    at = next_even(cyc() + 8);
+    schedule_core_reset(at, 4);
+    schedule_axi_reset(at, 4);
+    wait_cycle(at + 8 + 12);
+    lanes_clean = 1'b1;
+
+    write_expect(ADDR_TABLE_SEL, 32'h1, OKAY);
+    write_expect(ADDR_PITCH, 32'd640, OKAY);
+    write_expect(ADDR_CLASS, 32'd100, OKAY);
+    read_expect(ADDR_STATUS, STATUS_DEFAULT);
+    read_expect(ADDR_THRESH, 32'h0);
+    write_expect(ADDR_CTRL, 32'h1, OKAY);
+    w = write_response;
+  endtask
+
+  // STATUS, then APPLY, read with the handshake in each aclk cycle from
+  // `first` to `last` cycles after the response of the ENABLE write. D
+  // and ACTIVE_TABLE must change in the same read as RUNNING, and the
+  // start must be taken within 64 cycles of the response.
+  task automatic sweep_status_during_start(int first, int last);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          aborted;
+    int          w;
+    int          running_from;
+    int          cleared_from;
+    running_from  = -1;
+    cleared_from = -1;
+    for (int offset = first; offset <= last; offset += 2) begin
+      start_after_resets(w);
+      axi_read(ADDR_STATUS, w + offset - 4, data, resp, aborted);
+      if (read_handshake != w + offset)
+        fail($sformatf("STATUS read planned %0d cycles after the ENABLE response taken %0d cycles after it",
+                       offset, read_handshake - w));
+      else if (resp != OKAY || data != (data[0] ? STATUS_STARTED : STATUS_DEFAULT))
+        fail($sformatf("STATUS read %0d cycles after the ENABLE response: %s 0x%08h, expected 0x%08h or 0x%08h",
+                       offset, resp_name(resp), data, STATUS_DEFAULT, STATUS_STARTED));
+      else if (data[0] && running_from < 0)
+        running_from = offset;
+      else if (!data[0] && running_from >= 0)
+        fail($sformatf("STATUS read %0d cycles after the ENABLE response: RUNNING 0, after 1 at %0d",
+                       offset, running_from));
+
+      start_after_resets(w);
+      axi_read(ADDR_APPLY, w + offset - 4, data, resp, aborted);
+      if (read_handshake != w + offset)
+        fail($sformatf("APPLY read planned %0d cycles after the ENABLE response taken %0d cycles after it",
+                       offset, read_handshake - w));
+      else if (resp != OKAY || data[31:1] != 0)
+        fail($sformatf("APPLY read %0d cycles after the ENABLE response: %s 0x%08h",
+                       offset, resp_name(resp), data));
+      else if (data[0] && cleared_from != -1)
+        fail($sformatf("APPLY read %0d cycles after the ENABLE response: PENDING 1, after 0 at %0d",
+                       offset, cleared_from));
+      else if (!data[0] && cleared_from == -1)
+        cleared_from = offset;
+    end
+    $display("start: STATUS shows RUNNING, D and ACTIVE_TABLE from the read taken %0d cycles after the ENABLE response, APPLY.PENDING reads 0 from %0d",
+             running_from, cleared_from);
+    if (running_from < 0 || running_from > 64)
+      fail($sformatf("start not taken within 64 cycles of the ENABLE response (RUNNING from %0d)", running_from));
+
+    // PENDING is an aclk register and may clear one aclk cycle after
+    // RUNNING is set. A master that waits for RUNNING cannot see this.
+    if (cleared_from < running_from || cleared_from > running_from + 2)
+      fail($sformatf("APPLY.PENDING reads 0 from %0d cycles after the ENABLE response, RUNNING 1 from %0d",
+                     cleared_from, running_from));
+  endtask
+
+  // A start cut by a stop (CTRL.ENABLE = 0, its response `offset` cycles
+  // after that of the ENABLE write) or by an AXI reset with A1 `offset`
+  // cycles after it. 200 cycles later the block must show either nothing
+  // of the start or all of it. THRESH[0] = 100 marks a start that was
+  // taken, because RUNNING cannot be read while the stop holds the bus.
+  task automatic sweep_start_cut(bit by_axi_reset, int first, int last);
+    logic [31:0] status;
+    logic [31:0] thresh;
+    logic [1:0]  resp;
+    bit          aborted;
+    bit          taken;
+    int          w;
+    int          cut;
+    int          taken_from;
+    int          count;
+    string       what;
+    what       = by_axi_reset ? "an AXI reset" : "a stop";
+    taken_from = -1;
+    count      = 0;
+    for (int offset = first; offset <= last; offset += 2) begin
+      start_after_resets(w);
+      cut = w + offset;
+      if (by_axi_reset) begin
+        schedule_axi_reset(cut, 4);
+      end else begin
+        axi_write(ADDR_CTRL, 32'h0, 4'hf, cut - 6, resp, aborted);
+        if (write_response != cut)
+          fail($sformatf("stop response planned %0d cycles after the ENABLE response came %0d cycles after it",
+                         offset, write_response - w));
+      end
+      wait_cycle(cut + 200);
+
+      read_value(ADDR_THRESH, thresh);
+      read_value(ADDR_STATUS, status);
+      taken = (thresh == 32'd100);
+      count += taken;
+      if (thresh != 32'd100 && thresh != 32'h0)
+        fail($sformatf("start cut by %s %0d cycles after the ENABLE response: THRESH[0] %0d",
+                       what, offset, thresh));
+      else if (status != (taken ? STATUS_STOPPED : STATUS_DEFAULT))
+        fail($sformatf("start cut by %s %0d cycles after the ENABLE response: STATUS 0x%08h with THRESH[0] %0d, expected 0x%08h",
+                       what, offset, status, thresh, taken ? STATUS_STOPPED : STATUS_DEFAULT));
+      read_expect(ADDR_CTRL, 32'h0);
+      read_expect(ADDR_APPLY, 32'h0);
+      write_expect(ADDR_TABLE_B + 13'(4 * 250), 32'h0, taken ? SLVERR : OKAY);
+      write_expect(ADDR_TABLE_A + 13'(4 * 250), 32'h0, taken ? OKAY : SLVERR);
+
+      // once taken, every later cut finds the start taken
+      if (taken && taken_from < 0)
+        taken_from = offset;
+      if (!taken && taken_from >= 0)
+        fail($sformatf("start cut by %s %0d cycles after the ENABLE response not taken, one cut at %0d was",
+                       what, offset, taken_from));
+      if (!taken && offset > 64)
+        fail($sformatf("start cut by %s %0d cycles after the ENABLE response not taken within 64 cycles",
+                       what, offset));
+    end
+    $display("start cut by %s: taken from %0d cycles after the ENABLE response (%0d of %0d cuts)",
+             what, taken_from, count, (last - first) / 2 + 1);
+    if (count == 0 || count == (last - first) / 2 + 1)
+      fail($sformatf("start cut by %s: sweep did not reach both outcomes", what));
+  endtask
+
+  task automatic test_start();
+    sweep_status_during_start(8, 80);
+    sweep_start_cut(1'b0, 10, 80);
+    sweep_start_cut(1'b1, 2, 80);
+    reference_check(1024, REF_THRESHOLD);
+  endtask
+
+  // ====================================================================
   // Test selection
   // ====================================================================
 
@@ -2188,12 +2428,13 @@ module crowberry_acc_tb;
 
     case (test_name)
       "workload":   run_case(test_name, 1'b1);
-      "pitch", "phase", "regions", "apply_race", "malformed":
+      "pitch", "phase", "regions", "apply_race", "malformed", "close_start":
                     run_case(test_name, 1'b0);
       "registers":  begin wait_cycle(0); test_registers(); end
       "core_reset": begin run_case(test_name, 1'b0); wait_cycle(0); test_core_reset(); end
       "axi_reset":  begin run_case(test_name, 1'b0); wait_cycle(0); test_axi_reset(); end
       "resets":     begin wait_cycle(0); test_resets(); end
+      "start":      begin wait_cycle(0); test_start(); end
       default:      fail({"unknown test ", test_name});
     endcase
 
