@@ -82,10 +82,10 @@ foreach net [$block getNets] {
 utl::info FLW 9714 "[llength $open] nets to route, [llength $held] trunk nets held: [lmap net [lrange $open 0 9] { $net getName }]"
 
 set markers 0
+set report $::env(TRUNK_REPORT)
+file delete $report
 if { [llength $open] || [llength $released] } {
   wire_keep_hold $held
-  set report $::env(TRUNK_REPORT)
-  file delete $report
   detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
   wire_keep_release
   wire_keep_compare
@@ -96,6 +96,11 @@ if { [llength $open] || [llength $released] } {
   set markers [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
   utl::info FLW 9715 "$markers router markers left"
+} else {
+  # A session with nothing to route leaves an empty marker report, which
+  # the next session reads.
+  close [open $report w]
+  utl::info FLW 9715 "nothing to route, 0 router markers"
 }
 
 # Antennas
