@@ -57,7 +57,9 @@ ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/eco_modes.tcl flow/clock_t
 RESTORE_INPUTS   := $(STAMPS)/eco flow/trunk/trunk_route.sh flow/trunk/trunk_group.tcl flow/trunk/trunk_finish.tcl \
                     flow/trunk/trunk_lib.tcl flow/rules/wire_keep.tcl
 CHECK_ROUTE_INPUTS := $(STAMPS)/restore flow/trunk/route_check.tcl
-FINAL_INPUTS     := $(STAMPS)/check_route
+MACRO_OUTPUTS_INPUTS := $(STAMPS)/check_route flow/macro_outputs.tcl flow/rules/global_route.tcl \
+                    flow/rules/padding.tcl flow/rules/routing_layers.tcl
+FINAL_INPUTS     := $(STAMPS)/macro_outputs
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS]) runs COMMAND unless the sha256
 # of the inputs and settings equals the stamp of the last good run and the
@@ -98,7 +100,7 @@ model-test:
 # Flow stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place cts grt trunk route eco restore check_route final
+.PHONY: synth floorplan gplace place cts grt trunk route eco restore check_route macro_outputs final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -169,7 +171,19 @@ check_route: restore
 	  || { echo "check_route: failed; see $(LOGS)/5_6_check_route.log"; exit 1; }; \
 	  cp $(RESULTS)/5_6_check_route.odb $(RESULTS)/5_route.odb,TRUNK_THREADS=$(TRUNK_THREADS))
 
-final: check_route
+# SRAM outputs within 10% of the Liberty load limit on the extracted wires
+# get a buffer at the pin, routed on the finished layout.
+macro_outputs: check_route
+	$(call stage,macro_outputs,$(MACRO_OUTPUTS_INPUTS),$(RESULTS)/5_7_macro_outputs.odb,REPAIR_IN=$(RESULTS)/5_6_check_route.odb \
+	  REPAIR_OUT=$(RESULTS)/5_7_macro_outputs.odb REPAIR_LIBS="$(SLOW_LIBS)" \
+	  REPAIR_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_ss).calibre REPAIR_SPEF=$(RESULTS)/5_7_macro_outputs.spef \
+	  REPAIR_REPORT=$(REPORTS)/5_7_macro_outputs_drc.rpt REPAIR_ANTENNAS=$(REPORTS)/5_7_macro_outputs_antennas.log \
+	  REPAIR_THREADS=$(TRUNK_THREADS) \
+	  $(OPENROAD) -no_splash -threads $(TRUNK_THREADS) -exit flow/macro_outputs.tcl > $(LOGS)/5_7_macro_outputs.log 2>&1 \
+	  || { echo "macro_outputs: failed; see $(LOGS)/5_7_macro_outputs.log"; exit 1; }; \
+	  cp $(RESULTS)/5_7_macro_outputs.odb $(RESULTS)/5_route.odb,TRUNK_THREADS=$(TRUNK_THREADS))
+
+final: macro_outputs
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
 # ----------------------------------------------------------------------
