@@ -617,31 +617,19 @@ the core area. Each macro measures 479.78 x 397.5 um, so the eight take
 1.526 mm2. With 0.40 mm2 of cells the core area is 1.926 / 0.46 = 4.19 mm2,
 which at an aspect ratio of 1.5 gives about 2,510 x 1,670 um. The core is
 sized this way from each netlist until the RTL is frozen. The RTL was frozen
-at commit ``e42fc39``, whose RTL is unchanged since. Its netlist of 78,970
+at commit ``e42fc39``. Its netlist of 78,970
 cells was sized by the flow at 46% utilization and a 1.5:1 aspect ratio, and
 that outline is now fixed as a die of 2,597.21 x 1,738.225 um (4.515 mm2)
 with the core at 10.12, 10.88 to 2,587.04, 1,727.2 um (2,576.92 x 1,716.32
 um, 1.501:1). After freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
-Release 1.0 of the block was commit ``7deb5c7``, built and checked by run
-``release4``, and not signed off. Release 1.1 was commit ``9729373``, built
-and checked by run ``release6`` and signed off. Release 1.2 is commit
-``38eddcf``, built and checked by run ``release8`` and signed off.
-Release 1.3 is commit ``82e60a2``, with the clock trees of Section 8.1 and
-the clock pins of Section 7.3, built and checked by run ``release10`` from
-a clean checkout and signed off (SIGNOFF PASS); an earlier build of it, run
-``release9`` at commit ``1965b27``, failed sign-off on the clock-pin slew
-at tt and one hold path in ``shift`` mode. Release 1.4 is commit
-``dcb52b6``, which routes the clock trunk first and again after the ECO
-(Section 7.5.2), built and checked by run ``release12`` from a clean
-checkout, resumed once after its restore stage as the README states, and
-signed off (SIGNOFF PASS). An earlier build, run ``release11`` at commit ``bdd6d27``, was
-signed off but brought forward twice before its ECO and restore stages.
-The README gives the figures.
-The open items (clock skew and the clock trunk layers) stand with their
-figures in the README and in the pending list of the sign-off
-configuration.
+Release 1.5 is commit ``8820899``, built and checked by run ``release13``.
+Its RTL, that of commit ``48aa7fe``, was changed after freeze for three
+faults that the testbench now shows. The README gives its figures, and the
+open items (clock skew, the clock trunk layers and the reserved tracks)
+stand with their figures in the README and in the pending list of the
+sign-off configuration.
 
 The channels follow from the macro rows, as listed in Table 7.1. The
 heights of S and B and the widths of the west margin and the gaps are
@@ -1114,6 +1102,12 @@ input carries into the pin, so a driver fed slower than 0.20 ns at ss gets a
 second driver of the same cell beside it. Sign-off and the constraints hold
 them to the design limit of 1.5 ns, and the slew at each of the 24 pins
 against 0.1 ns is reported as a project figure.
+
+The SRAM's Liberty gives the load limit of the data outputs, 27.56 fF, on
+the ``dout0`` and ``dout1`` buses, and OpenSTA does not carry a bus limit to
+its pins, so the timer-driven repairs do not see it. After the last route
+the flow therefore extracts the layout at maximum RC and gives each SRAM
+output loaded above 90% of that limit a ``buf_4`` beside the pin.
 
 9. Verification
 ===============
