@@ -43,7 +43,7 @@ typical only.
 | clock-pin slew | 150 ps at tt | 134.2 ps worst |
 | clock skew | 250 ps at ss (own clock report) | 0.570 ns `clk`, 0.510 ns `aclk` at ss, maximum RC; 0.364 / 0.291 ns at tt; 0.247 / 0.178 ns at ff (open) |
 | electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner and mode |
-| SRAM address and mask pin slew | 0.1 ns (own report) | 0 of 24 pins over at every corner; worst 0.0583 ns at tt and 0.0418 ns at ff; at ss 1 of 24 over, table A `wmask0[2]` at 0.1006 ns (open) |
+| SRAM address and mask pin slew | 0.1 ns (own report) | 1 of 24 pins over at ss, `wmask0[2]` of table A at 0.1006 ns (open); 0 over at tt (worst 0.0583 ns) and ff (worst 0.0418 ns) |
 | antennas | clean | clean, 6,174 diodes |
 | RTL against netlist | equal | pass, and equivalence of the final and synthesized netlists |
 | routing | DRC clean | 0 router violations, kit DRC clean, LVS clean |
@@ -96,6 +96,7 @@ given, on a copy of a run's database.
 The run records are in `runs/README.rst` (Section 8), with one record for
 each closure class in `runs/clock_tree.rst`, `runs/trunk_routing.rst` and
 `runs/eco_repair.rst`, and the views in `runs/final/views.rst`.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs
