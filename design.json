@@ -46,6 +46,7 @@
       "+test=apply_race",
       "+test=malformed",
       "+test=close_start",
+      "+test=apply_pass",
       "+test=registers",
       "+test=core_reset",
       "+test=axi_reset",

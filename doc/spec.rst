@@ -115,10 +115,12 @@ found a pass running too, so only a line cut short by the next line start
 loses its statistics. After a line start less than 272 cycles from the
 previous one, the thresholds of that line and the next are not specified.
 A pending apply is taken at the first accepted line start that comes 195 or
-more cycles after a line start that began a pass with the apply pending,
-which after such line starts can be more than one line later than
-Section 4.2 states. Flags and differences of every other line follow this
-specification.
+more cycles after the first line start that began a pass with the apply
+pending, which after such line starts can be more than one line later than
+Section 4.2 states. An apply can then be taken while a pass runs, and the
+thresholds that this pass makes for the line after the one that took the
+apply use the applied gains and offsets in every class. Flags and
+differences of every other line follow this specification.
 
 3. Function
 ===========
@@ -313,10 +315,11 @@ during the first accepted line of the next run, unless a core reset comes
 between. After a core reset M_k is 0. When the datapath starts
 (Section 4.1), the active thresholds are computed from the current means
 with the newly loaded gains and offsets, so that every line is judged with
-thresholds that match its settings. Alpha is at most 8. A pass uses the
-ALPHA that the core holds while it runs, so the pass during a line that took
-an apply uses the new value. Because the mean
-holds eight fraction bits and the update is rounded, it settles within
+thresholds that match its settings. Alpha is at most 8. Every class update
+of a pass uses the ALPHA that the core holds when the pass begins, so the
+pass begun by a line that took an apply uses the new value, and a pass that
+an apply meets while it runs uses the old value for every class. Because
+the mean holds eight fraction bits and the update is rounded, it settles within
 2^(alpha - 1) / 256 of a steady line mean, half a count at alpha = 8, where
 an integer mean would stall up to 2^alpha counts away.
 

@@ -128,6 +128,11 @@ APPLY_CAPTURE = {"nominal": 4, "early": 35, "late": -28}
 # clk edge s + D + 4 at which a line start copies a pending apply
 APPLY_POINT = 4
 
+# A pass begun with an apply pending makes it ready when it ends, so the
+# apply is taken at the first line start this many cycles after the line
+# start that began the pass.
+APPLY_READY = 195
+
 # aclk edges from the first that samples a reset pin low to the one at
 # which the synchronized reset clears the registers (A1 to A3)
 RESET_ACTS = 4
@@ -184,6 +189,7 @@ class Line:
     def load(self, model):
         self.table = model.active_table
         self.thresholds = list(model.active_thresholds)
+        self.alpha = model.core_alpha
         self.theta_right = []
         self.theta_left = []
         for lane in model.core_lanes:
@@ -255,6 +261,7 @@ class AccModel:
         self.apply_thresholds = None
         self.apply_request = None
         self.apply_ready = False
+        self.apply_ready_from = 0
         self.line_errors = 0
         self.clamp = 0
         self.current_line = None
@@ -354,16 +361,23 @@ class AccModel:
             self.count_error(now, now + 16)
 
         before = self.active_thresholds
+        pass_running = now + self.core_delay + PASS_BEGIN < self.pass_end
         undo = None
-        if self.apply_ready:
+        if self.apply_ready and now >= self.apply_ready_from:
             undo = (self.core_lanes, self.core_classes, self.core_alpha, self.active_table,
                     self.next_thresholds if self.next_thresholds is not None else before,
                     self.apply_request)
             self.take_apply(now)
         elif self.next_thresholds is not None:
             self.active_thresholds = self.next_thresholds
-        self.next_thresholds = None
-        self.apply_ready = False
+        if undo is not None and pass_running and self.next_thresholds is not None:
+            # the running pass still gives the next line its thresholds,
+            # with the gains and offsets that the apply made current
+            self.next_thresholds = self.thresholds_for(self.core_classes)
+        else:
+            self.next_thresholds = None
+        if undo is not None:
+            self.apply_ready = False
         self.close_thresh(now + self.core_delay + 24)
         if self.active_thresholds != before:
             self.mark_busy("thresh", now - 2, now + self.core_delay + 24)
@@ -386,7 +400,7 @@ class AccModel:
                 if previous.count[k] == 0:
                     continue
                 quotient = (256 * previous.total[k]) // previous.count[k]
-                alpha = self.core_alpha
+                alpha = line.alpha
                 half = 1 << (alpha - 1) if alpha > 0 else 0
                 mean = self.means[k]
                 self.means[k] = (mean + ((quotient - mean + half) >> alpha)) & 0xFFFFF
@@ -415,6 +429,7 @@ class AccModel:
         response = request["earliest"] if policy == "early" else request["time"]
         if response <= line.start + line.delay + APPLY_CAPTURE[policy]:
             self.apply_ready = True
+            self.apply_ready_from = line.start + APPLY_READY
             self.apply_thresholds = self.thresholds_for(self.classes)
 
     def take_apply(self, now):
@@ -602,6 +617,8 @@ class AccModel:
             request["discarded"] = self.cycle
             line.load(self)
             line.before_apply = None
+            if self.next_thresholds is not None:
+                self.next_thresholds = self.thresholds_for(self.core_classes)
         self.reset_axi_registers()
         self.start_request = None
         self.apply_request = None

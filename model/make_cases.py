@@ -1150,6 +1150,85 @@ def case_close_start():
 
 
 # ----------------------------------------------------------------------
+# apply_pass
+# ----------------------------------------------------------------------
+
+def case_apply_pass():
+    case = Case("apply_pass", "an apply of ALPHA and CLASS taken at a line start while the "
+                "statistics pass of the line start before it runs, and an apply requested "
+                "before that pass ends, at D = 103 and D = 40")
+    rng = random.Random(2929)
+    pitches = (1648, 640)
+    classes = [(20, 0x20), (40, 0x18), (30, 0x28), (50, 0x10),
+               (25, 0x30), (45, 0x14), (35, 0x24), (55, 0x1c)]
+    changed = [(offset + 15, 0x40 - gain) for offset, gain in classes]
+    columns = table_columns([delay_of(pitch) for pitch in pitches])
+    table = band_table(columns, lambda lane, column: ((column - columns[0]) // 5 + lane) % 8)
+    case.configure(pitch=pitches[0], alpha=1, classes=classes, lanes=[constant_lane(0)] * LANES,
+                   table_sel=1, tables=[(1, table)])
+
+    def put(start, length=LINE_LENGTH):
+        case.line(start, [[rng.randrange(4096) for _ in range(LINE_LENGTH)]
+                          for _ in range(LANES)], length=length)
+
+    # Line X begins a pass with the apply pending and line B, 192 cycles
+    # later, one more. Line C, 73 cycles after B, takes the apply while the
+    # pass begun by B runs, so that pass meets the new settings. At D = 40
+    # the pass begun by B has made its means before C starts.
+    first = case.start()
+    for part, (pitch, alphas, settings) in enumerate(zip(pitches, ((7, 3), (5, 2)),
+                                                         (changed, classes))):
+        delay = delay_of(pitch)
+        if part:
+            # a core reset clears the means, so that no result depends on
+            # whether the statistics of the last line survive the stop
+            reset = case.free()
+            case.core_reset(reset, 40)
+            case.write(ADDR_PITCH, pitch, at=case.free(reset + 200))
+            case.delays.add(delay)
+            first = case.start()
+        warm = [first + 300 * n for n in range(3)]
+        line_p = warm[-1] + 300
+        line_x = line_p + 300
+        line_b = line_x + 192
+        line_c = line_b + 73
+        for line_start in warm + [line_p]:
+            put(line_start)
+        put(line_x, line_b - line_x)
+        put(line_b, line_c - line_b)
+        later = [line_c + 300 * n for n in range(4)]
+        for line_start in later:
+            put(line_start)
+        case.open_lines.update((line_x, line_b, line_c))
+
+        # APPLY's response comes in cycle s_P + D + 60
+        case.write(ADDR_ALPHA, alphas[0], at=warm[-1] + 60)
+        for k, (offset, gain) in enumerate(settings):
+            case.write(ADDR_CLASS + 4 * k, offset | gain << 16)
+        case.write(ADDR_APPLY, 1, at=line_p + delay + 55)
+
+        # A second apply, requested once the pass begun by B has ended, is
+        # taken at the line start after the next, not at the next one.
+        means_at = line_b + max(MIN_LINE_PERIOD, delay + 187) + 2
+        case.write(ADDR_ALPHA, alphas[1], at=line_c + delay + 51)
+        case.read(ADDR_MEAN + 8, at=means_at)
+        for k in range(3, 6):
+            case.read(ADDR_MEAN + 4 * k)
+        case.write(ADDR_APPLY, 1, at=means_at + 64)
+        case.read(ADDR_APPLY, at=later[1] + delay + 60)
+
+        if part == 0:
+            case.stop(later[-1] + 24)
+            case.wait_idle(later[-1] + LINE_LENGTH + delay + L0 + 16)
+            case.read(ADDR_MEAN, at=case.free(later[-1] + delay + 200))
+            for k in range(1, 8):
+                case.read(ADDR_MEAN + 4 * k)
+        else:
+            case.final_reads(later[-1], delay)
+    return case
+
+
+# ----------------------------------------------------------------------
 # core_reset
 # ----------------------------------------------------------------------
 
@@ -1395,7 +1474,8 @@ def case_registers():
 # ----------------------------------------------------------------------
 
 CASES = (case_workload, case_pitch, case_phase, case_regions, case_apply_race,
-         case_malformed, case_close_start, case_core_reset, case_axi_reset, case_registers)
+         case_malformed, case_close_start, case_apply_pass, case_core_reset, case_axi_reset,
+         case_registers)
 
 
 def main():

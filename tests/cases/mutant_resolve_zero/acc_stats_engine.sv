@@ -115,11 +115,22 @@ module acc_stats_engine (
   logic [19:0] mean_step;
   logic [10:0] sum_low;
   logic [7:0]  half;
+  logic [3:0]  pass_alpha;
   logic [19:0] mean_old;
   logic [19:0] mean_sum;
   logic [19:0] mean_new;
 
-  assign half       = (alpha == 4'd0) ? 8'd0 : (8'd1 << (alpha - 4'd1));
+  // Every class update of a pass uses the ALPHA that the core holds
+  // when the pass begins. An apply taken while the pass runs reloads the
+  // core copy, which the next pass takes. Loaded before every pass, so
+  // it needs no reset.
+  always_ff @(posedge clk) begin
+    if (st_take) begin
+      pass_alpha <= alpha;
+    end
+  end
+
+  assign half       = (pass_alpha == 4'd0) ? 8'd0 : (8'd1 << (pass_alpha - 4'd1));
   assign mean_old   = mean_q[unit_class];
   assign difference = {difference_high, difference_low[10:0]};
 
@@ -143,7 +154,7 @@ module acc_stats_engine (
         end
         // arithmetic shift by alpha
         5'd3: begin
-          mean_step <= 20'($signed(difference) >>> alpha);
+          mean_step <= 20'($signed(difference) >>> pass_alpha);
         end
         // M + step, low half with carry
         5'd4: begin
@@ -331,8 +342,11 @@ module acc_stats_engine (
         state       <= START;
       end
 
+      // an apply taken while a pass runs is not pending for that pass,
+      // so the pass does not make the next apply ready when it ends
       if (apply_taken) begin
-        ready_apply <= 1'b0;
+        ready_apply  <= 1'b0;
+        pass_pending <= 1'b0;
       end
     end
   end
@@ -344,20 +358,37 @@ module acc_stats_engine (
   // Threshold sets
   // ------------------------------------------------------------------
 
+  // An apply taken while a pass runs makes the pending gains and offsets
+  // current. The classes that the pass has done then take their pending
+  // thresholds, and a class in the units at the apply takes the result of
+  // the unit with the pending gains, so the next line is judged with the
+  // applied settings in every class.
+  logic job_applied;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      job_applied <= 1'b0;
+    end else if (unit_start) begin
+      job_applied <= apply_taken;
+    end else if (apply_taken) begin
+      job_applied <= 1'b1;
+    end
+  end
+
   // Both next-line sets are written by every pass before they are
   // used, so they need no reset.
   for (genvar k = 0; k < 8; k++) begin : g_thresh
     always_ff @(posedge clk) begin
-      if (unit_done) begin
-        if (job_class == 3'(k)) begin
-          thr_current[k] <= low_threshold;
-          if (!job_start) begin
-            thr_pending[k] <= high_threshold;
-          end
+      if (unit_done && (job_class == 3'(k))) begin
+        thr_current[k] <= (!job_start && (job_applied || apply_taken)) ? high_threshold
+                                                                       : low_threshold;
+        if (!job_start) begin
+          thr_pending[k] <= high_threshold;
         end
-        if (job_start && ({1'b1, job_class[1:0]} == 3'(k))) begin
-          thr_current[k] <= high_threshold;
-        end
+      end else if (unit_done && job_start && ({1'b1, job_class[1:0]} == 3'(k))) begin
+        thr_current[k] <= high_threshold;
+      end else if (apply_taken) begin
+        thr_current[k] <= thr_pending[k];
       end
     end
   end
