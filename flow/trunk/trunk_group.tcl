@@ -61,9 +61,11 @@ set restore [expr { $::env(TRUNK_MODE) eq "restore" }]
 # In a restore the other nets are held, and a second try met the same
 # held wires (trial t6). A net with markers against held data nets
 # therefore takes their wires before its second try, and those nets go to
-# the finishing route, which holds the trunk.
+# the finishing route, which holds the trunk. A third try gets the wide
+# windows, which took most of the nets that had left a 1 um window through
+# its blockages (trial t8).
 if { $restore } {
-  set max_tries 2
+  set max_tries 3
 }
 
 # Trunk nets
