@@ -58,7 +58,7 @@ RESTORE_INPUTS   := $(STAMPS)/eco flow/trunk/trunk_route.sh flow/trunk/trunk_gro
                     flow/trunk/trunk_lib.tcl flow/rules/wire_keep.tcl
 CHECK_ROUTE_INPUTS := $(STAMPS)/restore flow/trunk/route_check.tcl
 MACRO_OUTPUTS_INPUTS := $(STAMPS)/check_route flow/macro_outputs.tcl flow/rules/global_route.tcl \
-                    flow/rules/padding.tcl flow/rules/routing_layers.tcl
+                    flow/rules/padding.tcl flow/rules/routing_layers.tcl constraints/crowberry_acc_func.sdc
 FINAL_INPUTS     := $(STAMPS)/macro_outputs
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS]) runs COMMAND unless the sha256
@@ -171,11 +171,12 @@ check_route: restore
 	  || { echo "check_route: failed; see $(LOGS)/5_6_check_route.log"; exit 1; }; \
 	  cp $(RESULTS)/5_6_check_route.odb $(RESULTS)/5_route.odb,TRUNK_THREADS=$(TRUNK_THREADS))
 
-# SRAM outputs within 10% of the Liberty load limit on the extracted wires
-# get a buffer at the pin, routed on the finished layout.
+# SRAM outputs within 10% of the Liberty load limit on the extracted wires,
+# and address and mask pins within 5% of the 0.1 ns slew limit at ss, get
+# a buffer at the pin, routed on the finished layout.
 macro_outputs: check_route
 	$(call stage,macro_outputs,$(MACRO_OUTPUTS_INPUTS),$(RESULTS)/5_7_macro_outputs.odb,REPAIR_IN=$(RESULTS)/5_6_check_route.odb \
-	  REPAIR_OUT=$(RESULTS)/5_7_macro_outputs.odb REPAIR_LIBS="$(SLOW_LIBS)" \
+	  REPAIR_OUT=$(RESULTS)/5_7_macro_outputs.odb REPAIR_LIBS="$(SLOW_LIBS)" REPAIR_SDC=constraints/crowberry_acc_func.sdc \
 	  REPAIR_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_ss).calibre REPAIR_SPEF=$(RESULTS)/5_7_macro_outputs.spef \
 	  REPAIR_REPORT=$(REPORTS)/5_7_macro_outputs_drc.rpt REPAIR_ANTENNAS=$(REPORTS)/5_7_macro_outputs_antennas.log \
 	  REPAIR_THREADS=$(TRUNK_THREADS) \

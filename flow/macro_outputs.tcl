@@ -1,14 +1,17 @@
 # ----------------------------------------------------------------------
 # macro_outputs.tcl
-# SRAM outputs near their load limit buffered on the routed layout
+# SRAM pins near their load or slew limit buffered
 # ----------------------------------------------------------------------
 
-# Environment: REPAIR_IN and REPAIR_OUT databases, REPAIR_LIBS, REPAIR_RULES
-# (extraction rules at maximum RC), REPAIR_SPEF, REPAIR_REPORT for the
-# router markers, REPAIR_ANTENNAS, REPAIR_THREADS.
+# Environment: REPAIR_IN and REPAIR_OUT databases, REPAIR_LIBS, REPAIR_SDC,
+# REPAIR_RULES (extraction rules at maximum RC), REPAIR_SPEF, REPAIR_REPORT
+# for the router markers, REPAIR_ANTENNAS, REPAIR_THREADS.
 
-set script_dir [file dirname [file normalize [info script]]]
-set margin 0.10
+set script_dir  [file dirname [file normalize [info script]]]
+set load_margin 0.10
+set slew_limit  0.100
+set slew_margin 0.05
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set buffer_cell sky130_fd_sc_hd__buf_4
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
@@ -30,13 +33,52 @@ proc extract { odb spef } {
   read_spef $spef
 }
 
+# Slew at every address and mask pin of the SRAMs that is not constant
+proc input_slews { block } {
+  set slews {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::sram_master } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if { ![regexp {/(addr0|addr1|wmask0)\[[0-9]+\]$} $name] } {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { ![string is double -strict $slew] || $slew < 0 || $slew > 1e6 } {
+        utl::error FLW 9742 "no slew at $name"
+      }
+      dict set slews $name $slew
+    }
+  }
+  return $slews
+}
+
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
+}
+
 set_thread_count $::env(REPAIR_THREADS)
 foreach lib $::env(REPAIR_LIBS) {
   read_liberty $lib
 }
 read_db $::env(REPAIR_IN)
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+
+# Constraints as at sign-off
+if { ![info exists ::env(REPAIR_SDC)] || ![file isfile $::env(REPAIR_SDC)] } {
+  utl::error FLW 9740 "no constraints file in REPAIR_SDC"
+}
+unset -nocomplain ::env(ACC_SCAN_EN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
 
 # Parasitics at maximum RC
 extract $::env(REPAIR_IN) $::env(REPAIR_SPEF)
@@ -57,13 +99,13 @@ if { [llength $limit] == 0 } {
   utl::error FLW 9731 "no output load limit found in $::env(REPAIR_LIBS)"
 }
 set limit [tcl::mathfunc::min {*}$limit]
-set_max_capacitance [expr { $limit * (1 - $margin) }] [current_design]
+set_max_capacitance [expr { $limit * (1 - $load_margin) }] [current_design]
 
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators -digits 5
 set report [sta::redirect_string_end]
 
-set pins {}
+set outputs {}
 foreach line [split $report \n] {
   if { ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)\s*$} [string trim $line] -> name bound load] } {
     continue
@@ -72,12 +114,24 @@ foreach line [split $report \n] {
   if { $iterm == "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal] } {
     continue
   }
-  dict set pins $name $load
+  dict set outputs $name $load
 }
 utl::info FLW 9732 [format "%d SRAM outputs above %.4f pF (limit %.4f pF less %d%%): %s" \
-  [dict size $pins] [expr { $limit * (1 - $margin) }] $limit [expr { int($margin * 100) }] $pins]
+  [dict size $outputs] [expr { $limit * (1 - $load_margin) }] $limit [expr { int($load_margin * 100) }] $outputs]
 
-if { [dict size $pins] > 0 } {
+# Address and mask pins near the slew limit
+set slews_before [input_slews $block]
+set inputs {}
+dict for { name slew } $slews_before {
+  if { $slew > $slew_limit * (1 - $slew_margin) } {
+    dict set inputs $name $slew
+  }
+}
+utl::info FLW 9741 [format "%d of %d SRAM inputs above %.4f ns (limit %.3f ns less %d%%): %s" \
+  [dict size $inputs] [dict size $slews_before] [expr { $slew_limit * (1 - $slew_margin) }] $slew_limit \
+  [expr { int($slew_margin * 100) }] $inputs]
+
+if { [dict size $outputs] > 0 || [dict size $inputs] > 0 } {
   remove_fillers
   source [file join $script_dir rules global_route.tcl]
   global_route -start_incremental
@@ -88,15 +142,23 @@ if { [dict size $pins] > 0 } {
     dict set before [$inst getName] 1
   }
   set count 0
-  dict for { name load } $pins {
+  dict for { name load } $outputs {
     set iterm [$block findITerm $name]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
     incr count
     # insert_buffer crashes on a flat netlist unless both names are given.
-    insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] \
-      -buffer_name sram_out_buffer_$count -net_name sram_out_net_$count -location $location
+    insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [[$iterm getNet] getName]] \
+      -buffer_name sram_out_buffer_$count -net_name sram_out_net_$count -location [pin_centre $iterm]
+  }
+
+  # The rows along the mask pins of table A are full, so buffers there land
+  # 40 to 50 um from the pins, where a buf_4 gave 0.13 ns at ss and a
+  # buf_12 0.075 ns. Every input buffer is a buf_12.
+  set input_buffer_cell sky130_fd_sc_hd__buf_12
+  set count 0
+  dict for { name slew } $inputs {
+    incr count
+    insert_buffer -buffer_cell $input_buffer_cell -load_pins [sta::find_pin $name] \
+      -buffer_name sram_in_buffer_$count -net_name sram_in_net_$count -location [pin_centre [$block findITerm $name]]
   }
 
   # insert_buffer names each buffer in the hierarchy of its net
@@ -106,8 +168,9 @@ if { [dict size $pins] > 0 } {
       lappend buffers $inst
     }
   }
-  if { [llength $buffers] != [dict size $pins] } {
-    utl::error FLW 9737 "[llength $buffers] new cells for [dict size $pins] buffers"
+  set wanted [expr { [dict size $outputs] + [dict size $inputs] }]
+  if { [llength $buffers] != $wanted } {
+    utl::error FLW 9737 "[llength $buffers] new cells for $wanted buffers"
   }
   utl::info FLW 9737 "buffers: [lmap inst $buffers { $inst getName }]"
 
@@ -187,7 +250,7 @@ if { [dict size $pins] > 0 } {
   # Loads on the new extraction
   write_db $::env(REPAIR_OUT)
   extract $::env(REPAIR_OUT) $::env(REPAIR_SPEF)
-  dict for { name load } $pins {
+  dict for { name load } $outputs {
     set net [[$block findITerm $name] getNet]
     sta::redirect_string_begin
     report_net -digits 5 [$net getName]
@@ -196,15 +259,36 @@ if { [dict size $pins] > 0 } {
       utl::error FLW 9734 "no load read for $name"
     }
     utl::info FLW 9734 [format "%s: %.5f pF before, %.5f pF after" $name $load $total]
-    if { $total > $limit * (1 - $margin) } {
+    if { $total > $limit * (1 - $load_margin) } {
       utl::error FLW 9734 "$name still above the margin"
     }
   }
+}
+
+# Slews on the last extraction
+set slews_after [input_slews $block]
+dict for { name slew } $inputs {
+  set iterm [$block findITerm $name]
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      lassign [pin_centre $other] buffer_x buffer_y
+    }
+  }
+  lassign [pin_centre $iterm] pin_x pin_y
+  utl::info FLW 9743 [format "%s: %.4f ns before, %.4f ns after, buffer %.1f um away" $name $slew \
+    [dict get $slews_after $name] [expr { abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y) }]]
+}
+set worst_pin  [lindex [lsort -stride 2 -index 1 -real -decreasing $slews_after] 0]
+set worst_slew [dict get $slews_after $worst_pin]
+if { $worst_slew > $slew_limit } {
+  set over [dict filter $slews_after script { name slew } { expr { $slew > $slew_limit } }]
+  utl::error FLW 9744 "[dict size $over] SRAM inputs above $slew_limit ns: $over"
 }
 
 set antenna_nets [check_antennas -report_file $::env(REPAIR_ANTENNAS)]
 if { $antenna_nets > 0 } {
   utl::error FLW 9735 "$antenna_nets nets in antenna violation, see $::env(REPAIR_ANTENNAS)"
 }
-utl::info FLW 9736 "[dict size $pins] SRAM outputs buffered, 0 router markers, 0 antenna violations"
+utl::info FLW 9736 [format "%d SRAM outputs and %d inputs buffered, worst input slew %.4f ns at %s, 0 router markers, 0 antenna violations" \
+  [dict size $outputs] [dict size $inputs] $worst_slew $worst_pin]
 write_db $::env(REPAIR_OUT)
