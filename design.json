@@ -46,7 +46,6 @@
       "+test=apply_race",
       "+test=malformed",
       "+test=close_start",
-      "+test=apply_pass",
       "+test=registers",
       "+test=core_reset",
       "+test=axi_reset",

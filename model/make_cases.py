@@ -1071,8 +1071,9 @@ def case_malformed():
 
 def case_close_start():
     case = Case("close_start", "line starts 18 to 271 cycles after the one before, each "
-                "followed by well-formed lines judged with the means, MEAN read back, and a "
-                "start written on an idle core while the statistics pass of its last line runs")
+                "followed by well-formed lines judged with the means, MEAN read back, a "
+                "start written on an idle core while the statistics pass of its last line "
+                "runs, and applies of ALPHA and CLASS taken while a statistics pass runs")
     rng = random.Random(1212)
     pitch = 1024
     delay = delay_of(pitch)
@@ -1146,26 +1147,23 @@ def case_close_start():
     for line_start in later:
         put(line_start)
     case.final_reads(later[-1], delay)
+
+    apply_during_pass(case, rng)
     return case
 
 
 # ----------------------------------------------------------------------
-# apply_pass
+# close_start, applies during a pass
 # ----------------------------------------------------------------------
 
-def case_apply_pass():
-    case = Case("apply_pass", "an apply of ALPHA and CLASS taken at a line start while the "
-                "statistics pass of the line start before it runs, and an apply requested "
-                "before that pass ends, at D = 103 and D = 40")
-    rng = random.Random(2929)
+def apply_during_pass(case, rng):
+    """Applies taken while a statistics pass runs, at D = 103 and D = 40."""
     pitches = (1648, 640)
     classes = [(20, 0x20), (40, 0x18), (30, 0x28), (50, 0x10),
                (25, 0x30), (45, 0x14), (35, 0x24), (55, 0x1c)]
     changed = [(offset + 15, 0x40 - gain) for offset, gain in classes]
     columns = table_columns([delay_of(pitch) for pitch in pitches])
     table = band_table(columns, lambda lane, column: ((column - columns[0]) // 5 + lane) % 8)
-    case.configure(pitch=pitches[0], alpha=1, classes=classes, lanes=[constant_lane(0)] * LANES,
-                   table_sel=1, tables=[(1, table)])
 
     def put(start, length=LINE_LENGTH):
         case.line(start, [[rng.randrange(4096) for _ in range(LINE_LENGTH)]
@@ -1174,19 +1172,19 @@ def case_apply_pass():
     # Line X begins a pass with the apply pending and line B, 192 cycles
     # later, one more. Line C, 73 cycles after B, takes the apply while the
     # pass begun by B runs, so that pass meets the new settings. At D = 40
-    # the pass begun by B has made its means before C starts.
-    first = case.start()
+    # the pass begun by B has made its means before C starts. A core reset
+    # before each part clears the means, so that no result depends on
+    # whether the statistics of the last line survive the stop.
     for part, (pitch, alphas, settings) in enumerate(zip(pitches, ((7, 3), (5, 2)),
                                                          (changed, classes))):
         delay = delay_of(pitch)
-        if part:
-            # a core reset clears the means, so that no result depends on
-            # whether the statistics of the last line survive the stop
-            reset = case.free()
-            case.core_reset(reset, 40)
-            case.write(ADDR_PITCH, pitch, at=case.free(reset + 200))
-            case.delays.add(delay)
-            first = case.start()
+        reset = case.free()
+        case.core_reset(reset, 40)
+        case.write(ADDR_PITCH, pitch, at=case.free(reset + 200))
+        case.delays.add(delay)
+        if part == 0:
+            case.configure(alpha=1, classes=classes, table_sel=1, tables=[(1, table)])
+        first = case.start()
         warm = [first + 300 * n for n in range(3)]
         line_p = warm[-1] + 300
         line_x = line_p + 300
@@ -1225,7 +1223,6 @@ def case_apply_pass():
                 case.read(ADDR_MEAN + 4 * k)
         else:
             case.final_reads(later[-1], delay)
-    return case
 
 
 # ----------------------------------------------------------------------
@@ -1474,8 +1471,7 @@ def case_registers():
 # ----------------------------------------------------------------------
 
 CASES = (case_workload, case_pitch, case_phase, case_regions, case_apply_race,
-         case_malformed, case_close_start, case_apply_pass, case_core_reset, case_axi_reset,
-         case_registers)
+         case_malformed, case_close_start, case_core_reset, case_axi_reset, case_registers)
 
 
 def main():

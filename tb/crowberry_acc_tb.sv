@@ -2428,7 +2428,7 @@ module crowberry_acc_tb;
 
     case (test_name)
       "workload":   run_case(test_name, 1'b1);
-      "pitch", "phase", "regions", "apply_race", "malformed", "close_start", "apply_pass":
+      "pitch", "phase", "regions", "apply_race", "malformed", "close_start":
                     run_case(test_name, 1'b0);
       "registers":  begin wait_cycle(0); test_registers(); end
       "core_reset": begin run_case(test_name, 1'b0); wait_cycle(0); test_core_reset(); end
