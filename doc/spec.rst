@@ -1110,7 +1110,11 @@ The SRAM's Liberty gives the load limit of the data outputs, 27.56 fF, on
 the ``dout0`` and ``dout1`` buses, and OpenSTA does not carry a bus limit to
 its pins, so the timer-driven repairs do not see it. After the last route
 the flow therefore extracts the layout at maximum RC and gives each SRAM
-output loaded above 90% of that limit a ``buf_4`` beside the pin.
+output loaded above 90% of that limit a ``buf_4`` beside the pin. On the
+same extraction, each address or mask pin above 0.095 ns at ss gets a
+``buf_12`` between its driver and the pin. The rows along the mask pins of
+table A are full, so such a buffer can land 40 to 50 um from its pin, where
+a ``buf_4`` would leave the pin slower than before.
 
 9. Verification
 ===============

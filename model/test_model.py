@@ -331,6 +331,34 @@ def test_start_after_pass():
           (True, line_1 + 86 + 199, line_1 + 86 + 199))
 
 
+def test_apply_during_pass():
+    # D = 9. Line X begins a pass with an apply of ALPHA = 8 and a gain of
+    # 1.0 pending, and line B, 192 cycles later, another. Line C, 73 cycles
+    # after B, takes the apply while the pass begun by B runs. That pass
+    # keeps ALPHA = 0, so MEAN[0] becomes the mean of line X (Q = 1280), and
+    # the line after C is judged with the new gain, 40 + 5.
+    low = [[1000 + 3 * (c % 2) for c in range(256)]] + [[500] * 256] * 7
+    high = [[1000 + 5 * (c % 2) for c in range(256)]] + [[500] * 256] * 7
+    model = started_model(144, [(0, 0, 0, 0, 0)] * 8, [(40, 0)] * 8, 0x88888880, alpha=0)
+    send_line(model, low, blanking=44)
+    model.write(ADDR_ALPHA, 8)
+    model.write(ADDR_CLASS, 40 | 0x10 << 16)
+    model.write(ADDR_APPLY, 1)
+    request = model.apply_request
+    starts = []
+    for length in (192, 73, 256):
+        starts.append(model.cycle)
+        for column in range(length):
+            model.step(1, 1 if column == 0 else 0, [high[t][column] for t in range(8)])
+    idle(model, 44)
+    mean = model.read(ADDR_MEAN)[0]
+    send_line(model, high, blanking=300)
+    check("apply taken 265 cycles after the line start that began a pass with it "
+          "pending, not 192", request.get("taken"), starts[2])
+    check("pass that the apply meets keeps the old ALPHA", mean, 1280)
+    check("line after the apply judged with the applied gain",
+          model.line_log[-1].thresholds[0], 45)
+
 def main():
     test_weights()
     test_interpolation()
@@ -340,6 +368,7 @@ def main():
     test_apply_at_axi_reset()
     test_close_line_start()
     test_start_after_pass()
+    test_apply_during_pass()
     passed = sum(1 for _, good in results if good)
     failed = len(results) - passed
     print("%d passed, %d failed" % (passed, failed))
