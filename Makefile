@@ -173,7 +173,8 @@ check_route: restore
 
 # SRAM outputs within 10% of the Liberty load limit on the extracted wires,
 # and address and mask pins within 5% of the 0.1 ns slew limit at ss, get
-# a buffer at the pin, routed on the finished layout.
+# a buffer at the pin, and scan enable nets within 10% of the 1.5 ns design
+# slew limit are split behind buffers, routed on the finished layout.
 macro_outputs: check_route
 	$(call stage,macro_outputs,$(MACRO_OUTPUTS_INPUTS),$(RESULTS)/5_7_macro_outputs.odb,REPAIR_IN=$(RESULTS)/5_6_check_route.odb \
 	  REPAIR_OUT=$(RESULTS)/5_7_macro_outputs.odb REPAIR_LIBS="$(SLOW_LIBS)" REPAIR_SDC=constraints/crowberry_acc_func.sdc \

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # macro_outputs.tcl
-# SRAM pins near their load or slew limit buffered
+# SRAM pins and scan enable nets repaired after the route
 # ----------------------------------------------------------------------
 
 # Environment: REPAIR_IN and REPAIR_OUT databases, REPAIR_LIBS, REPAIR_SDC,
@@ -57,6 +57,51 @@ proc input_slews { block } {
     }
   }
   return $slews
+}
+
+# Nets with a pin above the given slew, scan_en free, SRAM pins and ports
+# aside
+proc slow_nets { limit } {
+  unset_case_analysis [get_ports scan_en]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set report [sta::redirect_string_end]
+  set_max_transition $::design_slew [current_design]
+  set_case_analysis 0 [get_ports scan_en]
+  set nets {}
+  foreach line [split $report \n] {
+    if { ![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)\s*$} [string trim $line] -> name slew] } {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set worst [expr { [dict exists $nets $net] ? max([dict get $nets $net], $slew) : $slew }]
+    dict set nets $net $worst
+  }
+  return $nets
+}
+
+# Loads split into groups of at most size by halving the longer side
+proc load_groups { loads size } {
+  if { [llength $loads] <= $size } {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads { lindex [pin_centre $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [pin_centre $iterm] 1 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [pin_centre $iterm] $index] }]]
+  set half [expr { [llength $sorted] / 2 }]
+  set first  [lmap item [lrange $sorted 0 [expr { $half - 1 }]] { lindex $item 0 }]
+  set second [lmap item [lrange $sorted $half end] { lindex $item 0 }]
+  return [concat [load_groups $first $size] [load_groups $second $size]]
 }
 
 proc pin_centre { iterm } {
@@ -131,7 +176,35 @@ utl::info FLW 9741 [format "%d of %d SRAM inputs above %.4f ns (limit %.3f ns le
   [dict size $inputs] [dict size $slews_before] [expr { $slew_limit * (1 - $slew_margin) }] $slew_limit \
   [expr { int($slew_margin * 100) }] $inputs]
 
-if { [dict size $outputs] > 0 || [dict size $inputs] > 0 } {
+# Scan enable nets over the design slew limit
+# Sign-off holds scan_en constant in both modes, so these nets show no slew
+# there, but the ECO times them free. A long scan enable net of many clock
+# gates behind one buf_16 beside its driver stays above 1.5 ns at ss, and
+# the ECO's repairs, which estimate the nets they change from placement,
+# leave it. Its loads are split into groups of nearby pins, each group
+# behind a buf_8 at its centre. The antenna diodes go with the pins beside
+# them, since a group's net without them broke the antenna rule again.
+set design_slew  1.5
+set split_margin 0.10
+set split_size   12
+set split_cell   sky130_fd_sc_hd__buf_8
+set split_nets [slow_nets [expr { $design_slew * (1 - $split_margin) }]]
+utl::info FLW 9745 [format "%d nets above %.2f ns with scan_en free: %s" [dict size $split_nets] \
+  [expr { $design_slew * (1 - $split_margin) }] [lmap { net slew } $split_nets { format "%s %.3f" [$net getName] $slew }]]
+set split_groups {}
+dict for { net slew } $split_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] > 1 } {
+    lappend split_groups {*}[load_groups $loads $split_size]
+  }
+}
+
+if { [dict size $outputs] > 0 || [dict size $inputs] > 0 || [llength $split_groups] > 0 } {
   remove_fillers
   source [file join $script_dir rules global_route.tcl]
   global_route -start_incremental
@@ -161,6 +234,18 @@ if { [dict size $outputs] > 0 || [dict size $inputs] > 0 } {
       -buffer_name sram_in_buffer_$count -net_name sram_in_net_$count -location [pin_centre [$block findITerm $name]]
   }
 
+  set count 0
+  foreach group $split_groups {
+    incr count
+    set xs [lmap iterm $group { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $group { lindex [pin_centre $iterm] 1 }]
+    set centre [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+                     [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
+    set pins [lmap iterm $group { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell $split_cell -load_pins $pins -location $centre \
+      -buffer_name scan_split_buffer_$count -net_name scan_split_net_$count
+  }
+
   # insert_buffer names each buffer in the hierarchy of its net
   set buffers {}
   foreach inst [$block getInsts] {
@@ -168,7 +253,7 @@ if { [dict size $outputs] > 0 || [dict size $inputs] > 0 } {
       lappend buffers $inst
     }
   }
-  set wanted [expr { [dict size $outputs] + [dict size $inputs] }]
+  set wanted [expr { [dict size $outputs] + [dict size $inputs] + [llength $split_groups] }]
   if { [llength $buffers] != $wanted } {
     utl::error FLW 9737 "[llength $buffers] new cells for $wanted buffers"
   }
@@ -208,43 +293,118 @@ if { [dict size $outputs] > 0 || [dict size $inputs] > 0 } {
   }
   global_route -end_incremental
 
-  # The incremental global route leaves some port nets with slanted wires,
-  # on which detailed_route stops (DRT-1010), as in the ECO stage. Their
-  # wires go and the route runs again.
-  set report $::env(REPAIR_REPORT)
-  for { set try 1 } { $try <= 3 } { incr try } {
-    file delete $report
-    set text {}
-    if { ![catch { tee -variable text [list detailed_route -output_drc $report -verbose 1 -droute_end_iter 30] } message] } {
+  # A net that breaks the antenna rule after the route gets a diode beside
+  # each pin that the report names and is routed again, up to four times.
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diode_count 0
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    # The incremental global route leaves some port nets with slanted wires,
+    # on which detailed_route stops (DRT-1010), as in the ECO stage. Their
+    # wires go and the route runs again.
+    set report $::env(REPAIR_REPORT)
+    for { set try 1 } { $try <= 3 } { incr try } {
+      file delete $report
+      set text {}
+      if { ![catch { tee -variable text [list detailed_route -output_drc $report -verbose 1 -droute_end_iter 30] } message] } {
+        break
+      }
+      set slanted {}
+      foreach { match name } [regexp -all -inline -line {DRT-1010\].* on net (\S+)\s*$} $text] {
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          utl::error FLW 9738 "no net $name found for DRT-1010"
+        }
+        lappend slanted $net
+      }
+      set slanted [lsort -unique $slanted]
+      if { $message ne "DRT-1010" || $slanted eq {} || $try == 3 } {
+        utl::error FLW 9738 "detailed_route failed: $message"
+      }
+      foreach net $slanted {
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::warn FLW 9739 "DRT-1010 on [llength $slanted] nets, their wires removed: [lmap net $slanted { $net getName }]"
+    }
+    if { ![file exists $report] } {
+      utl::error FLW 9733 "detailed_route wrote no report $report"
+    }
+    set handle [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    if { $markers > 0 } {
+      utl::error FLW 9733 "$markers router markers left, see $report"
+    }
+
+
+    set antenna_nets [check_antennas -report_file $::env(REPAIR_ANTENNAS)]
+    if { $antenna_nets == 0 } {
       break
     }
-    set slanted {}
-    foreach { match name } [regexp -all -inline -line {DRT-1010\].* on net (\S+)\s*$} $text] {
-      set net [$block findNet $name]
-      if { $net == "NULL" } {
-        utl::error FLW 9738 "no net $name found for DRT-1010"
+    if { $pass == 4 } {
+      utl::error FLW 9735 "$antenna_nets nets in antenna violation after $pass routes, see $::env(REPAIR_ANTENNAS)"
+    }
+    set handle [open $::env(REPAIR_ANTENNAS)]
+    set text [read $handle]
+    close $handle
+    set violations {}
+    set net_name {}
+    set pin_name {}
+    foreach line [split $text \n] {
+      if { [regexp {^Net:\s+(\S+)} $line -> net_name] } {
+        set pin_name {}
+      } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } {
+      } elseif { [regexp {VIOLATED} $line] && $net_name ne {} && $pin_name ne {} } {
+        dict set violations $pin_name $net_name
       }
-      lappend slanted $net
     }
-    set slanted [lsort -unique $slanted]
-    if { $message ne "DRT-1010" || $slanted eq {} || $try == 3 } {
-      utl::error FLW 9738 "detailed_route failed: $message"
+    if { [dict size $violations] == 0 } {
+      utl::error FLW 9747 "no pin in violation read from $::env(REPAIR_ANTENNAS)"
     }
-    foreach net $slanted {
+
+    global_route -start_incremental
+    remove_fillers
+    set diodes {}
+    dict for { pin_name net_name } $violations {
+      set iterm [$block findITerm $pin_name]
+      set net [$block findNet $net_name]
+      if { $iterm == "NULL" || $net == "NULL" } {
+        utl::error FLW 9747 "pin $pin_name or net $net_name of the antenna report not found"
+      }
+      incr diode_count
+      set diode [odb::dbInst_create $block $diode_master repair_diode_$diode_count]
+      set box [$iterm getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      foreach diode_pin [$diode getITerms] {
+        if { [[$diode_pin getMTerm] getSigType] ni {POWER GROUND} } {
+          $diode_pin connect $net
+        }
+      }
+      lappend diodes $diode
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    utl::warn FLW 9739 "DRT-1010 on [llength $slanted] nets, their wires removed: [lmap net $slanted { $net getName }]"
-  }
-  if { ![file exists $report] } {
-    utl::error FLW 9733 "detailed_route wrote no report $report"
-  }
-  set handle [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  if { $markers > 0 } {
-    utl::error FLW 9733 "$markers router markers left, see $report"
+    source [file join $script_dir rules padding.tcl]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set_placement_padding -masters [concat $padded sky130_fd_sc_hd__conb_1] -left 0 -right 0
+    filler_placement $fill_cells
+    global_connect
+    global_route -end_incremental
+    utl::info FLW 9747 "route $pass: $antenna_nets nets in antenna violation, [llength $diodes] diodes beside their pins"
   }
 
   # Loads on the new extraction
@@ -285,10 +445,16 @@ if { $worst_slew > $slew_limit } {
   utl::error FLW 9744 "[dict size $over] SRAM inputs above $slew_limit ns: $over"
 }
 
+set split_left [slow_nets $design_slew]
+if { [dict size $split_left] > 0 } {
+  utl::error FLW 9746 [format "%d nets still above %.2f ns with scan_en free: %s" [dict size $split_left] \
+    $design_slew [lmap { net slew } $split_left { format "%s %.3f" [$net getName] $slew }]]
+}
+
 set antenna_nets [check_antennas -report_file $::env(REPAIR_ANTENNAS)]
 if { $antenna_nets > 0 } {
   utl::error FLW 9735 "$antenna_nets nets in antenna violation, see $::env(REPAIR_ANTENNAS)"
 }
-utl::info FLW 9736 [format "%d SRAM outputs and %d inputs buffered, worst input slew %.4f ns at %s, 0 router markers, 0 antenna violations" \
-  [dict size $outputs] [dict size $inputs] $worst_slew $worst_pin]
+utl::info FLW 9736 [format "%d SRAM outputs and %d inputs buffered, worst input slew %.4f ns at %s, %d scan enable groups split, %d nets left above %.2f ns, 0 router markers, 0 antenna violations" \
+  [dict size $outputs] [dict size $inputs] $worst_slew $worst_pin [llength $split_groups] [dict size $split_left] $design_slew]
 write_db $::env(REPAIR_OUT)
