@@ -627,12 +627,12 @@ with the core at 10.12, 10.88 to 2,587.04, 1,727.2 um (2,576.92 x 1,716.32
 um, 1.501:1). After freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
-Release 1.5 is commit ``8820899``, built and checked by run ``release13``.
-Its RTL, that of commit ``48aa7fe``, was changed after freeze for three
-faults that the testbench now shows. The README gives its figures, and the
-open items (clock skew, the clock trunk layers and the reserved tracks)
-stand with their figures in the README and in the pending list of the
-sign-off configuration.
+Release 1.6 is commit ``b14562e``, built and checked by run ``release14``.
+Its RTL, that of commit ``389a7c6``, was changed after freeze for three
+faults of an apply taken while a statistics pass runs, which the testbench
+now shows. The README gives its figures, and the open items (clock skew,
+the clock trunk layers and the reserved tracks) stand with their figures in
+the README and in the pending list of the sign-off configuration.
 
 The channels follow from the macro rows, as listed in Table 7.1. The
 heights of S and B and the widths of the west margin and the gaps are

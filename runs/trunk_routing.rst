@@ -556,9 +556,9 @@ Table 7.4 gives its sessions.
    1        88     60             5 on 5 nets     135 (48)          28     36        0           357
    2        450    370            34 on 33 nets   502 (352)         73     51        7           912
    3        296    203            38 on 32 nets   632 (387)         62     76        31          868
-   4        82     61             12 on 12 nets   161 (127)         1     1         20          388
-   5        12     6              3 on 3 nets     24 (10)           5     5         1           595
-   6        5      3              2 on 2 nets     5 (5)             0     0         2           241
+   4        82     61             12 on 12 nets   161 (127)         1      1         20          388
+   5        12     6              3 on 3 nets     24 (10)           5      5         1           595
+   6        5      3              2 on 2 nets     5 (5)             0      0         2           241
    =======  =====  =============  ==============  ================  =====  ========  ==========  ========
 
 Of the 764 trunk nets routed again, 703 ended within pin access and 61
@@ -662,3 +662,55 @@ found the same 13 misses in its first pass and repaired them in its fourth
 trunk wires near the misses, and the compliance report rose from 697 to
 724 shapes. Run ``release12`` was resumed at that commit from its restore
 result, as Section 8.11 of the runs record describes.
+
+7.8 Third try in the restore, release14
+---------------------------------------
+
+Commit ``e7e41cf`` gives a trunk net that is still beyond pin access after
+two tries in a restore a third try with the 1.7 um windows of a route, as
+trial ``t8`` did on a copy of the scripts. Run ``release14`` (runs record,
+Section 8.13) is the first release run with it. After its full route 863
+of the 865 trunk nets were within pin access and the route stage's own
+restore routed the other 2 again, and the ECO rebuilt all 2,116 clock nets
+in each of its three rounds. The restore after the ECO kept 91 trunk
+nets within pin access and routed 774 again. Table 7.7 gives its sessions.
+
+.. table:: Table 7.7 Restore after the ECO, release14
+
+   =======  =====  =======  =============  ==============  ================  =====  ========  ========  ========
+   session  group  windows  within access  beyond access   markers (window)  retry  released  given up  time (s)
+   =======  =====  =======  =============  ==============  ================  =====  ========  ========  ========
+   1        101    1.0 um   76             14 on 10 nets   165 (96)          25     31        0         272
+   2        484    1.0 um   391            54 on 37 nets   610 (374)         93     85        0         564
+   3        260    1.0 um   185            49 on 38 nets   478 (323)         75     50        0         455
+   4        73     1.0 um   49             20 on 17 nets   148 (122)         24     4         0         258
+   5        10     1.0 um   4              3 on 3 nets     18 (8)            6      3         0         201
+   6        3      1.0 um   2              1 on 1 net      2 (2)             1      0         0         103
+   7        50     1.7 um   21             35 on 24 nets   101 (87)          0      0         29        252
+   8        16     1.7 um   8              7 on 6 nets     32 (29)           0      0         8         202
+   9        1      1.7 um   1              0               2 (2)             0      0         0         83
+   =======  =====  =======  =============  ==============  ================  =====  ========  ========  ========
+
+So 737 of the 774 nets ended within pin access, 30 of them in the wide
+windows of the third try, and 37 went to the finishing route with the 173
+released data nets, against 62 given up in ``release13``. The first
+finishing session routed the 210 nets with 0 markers and put 9 diodes
+beside pins in antenna violation, and the second routed their 9 nets with 0
+markers and 0 violations. The stage took 3,057 s at 10 threads, against
+2,454 s in ``release13``. The compliance report on the final layout before
+the scan enable repair counted 583 trunk shapes below met3 beyond pin
+access, against 688 in ``release13``::
+
+  compliance: clock trunk shapes off met3/met4 beyond pin access 583
+  compliance: clock nets 865 trunk, 1251 leaf
+
+The post-route stage then split six scan enable nets behind 25 new buffers
+(runs record, Section 8.13), and its routes moved trunk wires near them:
+the final layout of ``release14`` has 737 trunk shapes below met3 beyond
+pin access, more than the 688 of ``release13``. A copy of the stage that
+holds the routed trunk through its routes
+(``flow/trials/scan_enable/macro_outputs_hold.tcl``) held all 865 nets in
+its first route, but after the diodes of its antenna pass 7 trunk nets had
+no wire, and its second route stopped with DRT-0218 on them. It is not in
+the flow.
+
