@@ -1116,6 +1116,14 @@ same extraction, each address or mask pin above 0.095 ns at ss gets a
 table A are full, so such a buffer can land 40 to 50 um from its pin, where
 a ``buf_4`` would leave the pin slower than before.
 
+Both sign-off modes hold ``scan_en`` constant, but its nets are still held
+to the design slew limit of 1.5 ns. The same stage times ``scan_en`` free,
+splits the loads of each net above 1.35 ns into groups of at most 12
+nearby pins, each behind a ``buf_8`` at the group's centre, with the
+antenna diodes going with the pins beside them, and fails if a net is
+still above 1.5 ns. A net that breaks the antenna rule after the stage's
+route gets a diode beside each pin in violation and is routed again.
+
 9. Verification
 ===============
 
