@@ -54,12 +54,12 @@ TRUNK_INPUTS     := $(STAMPS)/grt flow/trunk/trunk_route.sh flow/trunk/trunk_gro
 ROUTE_INPUTS     := $(STAMPS)/trunk flow/trunk/detail_route.tcl flow/trunk/trunk_finish.tcl
 ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/eco_modes.tcl flow/clock_trim.tcl flow/rules/padding.tcl \
                     flow/rules/wire_keep.tcl flow/trunk/trunk_lib.tcl constraints/crowberry_acc_limits.sdc
-RESTORE_INPUTS   := $(STAMPS)/eco flow/trunk/trunk_route.sh flow/trunk/trunk_group.tcl flow/trunk/trunk_finish.tcl \
+RESTORE_INPUTS   := $(STAMPS)/macro_outputs flow/trunk/trunk_route.sh flow/trunk/trunk_group.tcl flow/trunk/trunk_finish.tcl \
                     flow/trunk/trunk_lib.tcl flow/rules/wire_keep.tcl
 CHECK_ROUTE_INPUTS := $(STAMPS)/restore flow/trunk/route_check.tcl
-MACRO_OUTPUTS_INPUTS := $(STAMPS)/check_route flow/macro_outputs.tcl flow/rules/global_route.tcl \
+MACRO_OUTPUTS_INPUTS := $(STAMPS)/eco flow/macro_outputs.tcl flow/rules/global_route.tcl \
                     flow/rules/padding.tcl flow/rules/routing_layers.tcl constraints/crowberry_acc_func.sdc
-FINAL_INPUTS     := $(STAMPS)/macro_outputs
+FINAL_INPUTS     := $(STAMPS)/check_route
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND[,SETTINGS]) runs COMMAND unless the sha256
 # of the inputs and settings equals the stamp of the last good run and the
@@ -100,7 +100,7 @@ model-test:
 # Flow stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan gplace place cts grt trunk route eco restore check_route macro_outputs final
+.PHONY: synth floorplan gplace place cts grt trunk route eco macro_outputs restore check_route final
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -154,38 +154,39 @@ eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(ORFS) ECO_INPUT=5_3_fillcell ECO_SDC=5_1_grt \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run)
 
-# Trunk nets that the ECO routed again beyond pin access are routed again
-# alone in their windows, with every other net held.
-restore: eco
-	$(call stage,restore,$(RESTORE_INPUTS),$(RESULTS)/5_5_restore.odb,TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \
-	  flow/trunk/trunk_route.sh $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_restore.odb $(LOGS) $(REPORTS) restore; \
-	  cp $(RESULTS)/5_5_restore.odb $(RESULTS)/5_route.odb; cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc,TRUNK_THREADS=$(TRUNK_THREADS))
+# SRAM outputs within 10% of the Liberty load limit on the extracted wires,
+# and address and mask pins within 5% of the 0.1 ns slew limit at ss, get
+# a buffer at the pin, and scan enable nets within 10% of the 1.5 ns design
+# slew limit are split behind buffers, routed on the ECO's result. The
+# stage comes before the trunk restore, so that the restore also takes
+# the trunk nets that its routes move.
+macro_outputs: eco
+	$(call stage,macro_outputs,$(MACRO_OUTPUTS_INPUTS),$(RESULTS)/5_5_macro_outputs.odb,REPAIR_IN=$(RESULTS)/5_4_eco.odb \
+	  REPAIR_OUT=$(RESULTS)/5_5_macro_outputs.odb REPAIR_LIBS="$(SLOW_LIBS)" REPAIR_SDC=constraints/crowberry_acc_func.sdc \
+	  REPAIR_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_ss).calibre REPAIR_SPEF=$(RESULTS)/5_5_macro_outputs.spef \
+	  REPAIR_REPORT=$(REPORTS)/5_5_macro_outputs_drc.rpt REPAIR_ANTENNAS=$(REPORTS)/5_5_macro_outputs_antennas.log \
+	  REPAIR_THREADS=$(TRUNK_THREADS) \
+	  $(OPENROAD) -no_splash -threads $(TRUNK_THREADS) -exit flow/macro_outputs.tcl > $(LOGS)/5_5_macro_outputs.log 2>&1 \
+	  || { echo "macro_outputs: failed; see $(LOGS)/5_5_macro_outputs.log"; exit 1; },TRUNK_THREADS=$(TRUNK_THREADS))
+
+# Trunk nets that the ECO and the post-route repairs routed again beyond
+# pin access are routed again alone in their windows, with every other net
+# held.
+restore: macro_outputs
+	$(call stage,restore,$(RESTORE_INPUTS),$(RESULTS)/5_6_restore.odb,TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \
+	  flow/trunk/trunk_route.sh $(RESULTS)/5_5_macro_outputs.odb $(RESULTS)/5_6_restore.odb $(LOGS) $(REPORTS) restore 5_6_restore,TRUNK_THREADS=$(TRUNK_THREADS))
 
 # The whole layout is routed once more with no net held, which checks
 # every rule between nets that separate sessions held.
 check_route: restore
-	$(call stage,check_route,$(CHECK_ROUTE_INPUTS),$(RESULTS)/5_6_check_route.odb,TRUNK_IN=$(RESULTS)/5_5_restore.odb \
-	  TRUNK_OUT=$(RESULTS)/5_6_check_route.odb TRUNK_REPORT=$(REPORTS)/5_6_check_route_drc.rpt \
-	  TRUNK_ANTENNAS=$(REPORTS)/5_6_check_route_antennas.log TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \
-	  $(OPENROAD) -no_splash -threads $(TRUNK_THREADS) -exit flow/trunk/route_check.tcl > $(LOGS)/5_6_check_route.log 2>&1 \
-	  || { echo "check_route: failed; see $(LOGS)/5_6_check_route.log"; exit 1; }; \
-	  cp $(RESULTS)/5_6_check_route.odb $(RESULTS)/5_route.odb,TRUNK_THREADS=$(TRUNK_THREADS))
+	$(call stage,check_route,$(CHECK_ROUTE_INPUTS),$(RESULTS)/5_7_check_route.odb,TRUNK_IN=$(RESULTS)/5_6_restore.odb \
+	  TRUNK_OUT=$(RESULTS)/5_7_check_route.odb TRUNK_REPORT=$(REPORTS)/5_7_check_route_drc.rpt \
+	  TRUNK_ANTENNAS=$(REPORTS)/5_7_check_route_antennas.log TRUNK_LIBS="$(SLOW_LIBS)" TRUNK_THREADS=$(TRUNK_THREADS) \
+	  $(OPENROAD) -no_splash -threads $(TRUNK_THREADS) -exit flow/trunk/route_check.tcl > $(LOGS)/5_7_check_route.log 2>&1 \
+	  || { echo "check_route: failed; see $(LOGS)/5_7_check_route.log"; exit 1; }; \
+	  cp $(RESULTS)/5_7_check_route.odb $(RESULTS)/5_route.odb; cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc,TRUNK_THREADS=$(TRUNK_THREADS))
 
-# SRAM outputs within 10% of the Liberty load limit on the extracted wires,
-# and address and mask pins within 5% of the 0.1 ns slew limit at ss, get
-# a buffer at the pin, and scan enable nets within 10% of the 1.5 ns design
-# slew limit are split behind buffers, routed on the finished layout.
-macro_outputs: check_route
-	$(call stage,macro_outputs,$(MACRO_OUTPUTS_INPUTS),$(RESULTS)/5_7_macro_outputs.odb,REPAIR_IN=$(RESULTS)/5_6_check_route.odb \
-	  REPAIR_OUT=$(RESULTS)/5_7_macro_outputs.odb REPAIR_LIBS="$(SLOW_LIBS)" REPAIR_SDC=constraints/crowberry_acc_func.sdc \
-	  REPAIR_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_ss).calibre REPAIR_SPEF=$(RESULTS)/5_7_macro_outputs.spef \
-	  REPAIR_REPORT=$(REPORTS)/5_7_macro_outputs_drc.rpt REPAIR_ANTENNAS=$(REPORTS)/5_7_macro_outputs_antennas.log \
-	  REPAIR_THREADS=$(TRUNK_THREADS) \
-	  $(OPENROAD) -no_splash -threads $(TRUNK_THREADS) -exit flow/macro_outputs.tcl > $(LOGS)/5_7_macro_outputs.log 2>&1 \
-	  || { echo "macro_outputs: failed; see $(LOGS)/5_7_macro_outputs.log"; exit 1; }; \
-	  cp $(RESULTS)/5_7_macro_outputs.odb $(RESULTS)/5_route.odb,TRUNK_THREADS=$(TRUNK_THREADS))
-
-final: macro_outputs
+final: check_route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
 # ----------------------------------------------------------------------
