@@ -56,7 +56,7 @@ ECO_INPUTS       := $(STAMPS)/route flow/eco.tcl flow/eco_modes.tcl flow/clock_t
                     flow/rules/wire_keep.tcl flow/trunk/trunk_lib.tcl constraints/crowberry_acc_limits.sdc
 RESTORE_INPUTS   := $(STAMPS)/macro_outputs flow/trunk/trunk_route.sh flow/trunk/trunk_group.tcl flow/trunk/trunk_finish.tcl \
                     flow/trunk/trunk_lib.tcl flow/rules/wire_keep.tcl
-CHECK_ROUTE_INPUTS := $(STAMPS)/restore flow/trunk/route_check.tcl
+CHECK_ROUTE_INPUTS := $(STAMPS)/restore flow/trunk/route_check.tcl flow/rules/reserved_access.tcl
 MACRO_OUTPUTS_INPUTS := $(STAMPS)/eco flow/macro_outputs.tcl flow/rules/global_route.tcl \
                     flow/rules/padding.tcl flow/rules/routing_layers.tcl constraints/crowberry_acc_func.sdc
 FINAL_INPUTS     := $(STAMPS)/check_route

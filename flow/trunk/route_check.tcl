@@ -11,18 +11,24 @@ set_thread_count $::env(TRUNK_THREADS)
 foreach lib $::env(TRUNK_LIBS) {
   read_liberty $lib
 }
+source [file join [file dirname [file normalize [info script]]] .. rules reserved_access.tcl]
 read_db $::env(TRUNK_IN)
 set_routing_layers -signal met1-met4 -clock met3-met4
+set block [ord::get_db_block]
 
 # A session of the trunk stages sees the nets that it holds only as special
 # shapes. In run release12 sign-off's routing check found 13 met3 spacing
 # misses between trunk nets routed in different restore sessions, which no
 # session had marked. One more route with every net regular checks each
 # rule on the whole layout and repairs what it finds.
+# The same route takes the nets with met4 on reserved track openings that
+# no pin needs, with those openings closed.
 set report $::env(TRUNK_REPORT)
 file delete $report
 set start [clock seconds]
+set closed [reserved_access_close $block]
 detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+reserved_access_open $block $closed
 utl::info FLW 9722 "route check took [expr { [clock seconds] - $start }] s"
 
 if { ![file exists $report] } {
