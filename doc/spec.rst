@@ -829,6 +829,18 @@ and in run ``trial2`` these stubs ended up to 2.25 um beyond the face and
 closer than the met4 spacing to the obstruction (245 markers of the detailed
 router, all at macro faces).
 
+The router uses such an opening for other wires too: in run ``release14``
+seven nets crossed openings whose pins lie beside the track, not on it,
+with met4 jogs. The last route of the flow, which checks the whole layout
+with no net held, therefore closes each opening whose pins all lie beside
+the track, on one side of it, with a temporary met4 obstruction along the
+far edge of the track, as wide as the gap between the nearest pin and the
+track less 5 nm, so that the pin's stub keeps the met4 spacing from it. A
+jog cannot cross the track past it. The nets with met4 on the track there
+are routed again in the same route, and the obstructions are removed after
+it; the flow stops if a routed shape lies on one. An opening with a pin on
+the track, or with pins on both sides, stays open.
+
 For the fixed outline there are 706 reserved tracks, covered by 1,746
 obstructions. The macros interrupt 1,040 track spans with 414,168 um of
 reserved track, of which 768 um are face extensions at 216 spans (run
@@ -874,12 +886,14 @@ detached and attached again after the router, while the next group and
 then the rest of the block are routed, and it must come back shape for
 shape. A trunk net left with a router marker against another net is routed
 again alone with every other net held. The ECO changes clock nets and
-routes them with the rest, so the trunk nets that it leaves beyond pin
-access are routed again in the same way after it. In that restore every
+routes them with the rest, and the post-route repairs of Section 8 route
+new nets, so the trunk nets that they leave beyond pin access are routed
+again in the same way after both. In that restore every
 other net is routed and held, and a trunk net with a marker against a held
-data net gets a second try after that data net's wires are taken. Trunk
-nets still beyond pin access after two tries, and the data nets taken, are
-routed with the rest while the trunk stays held. A session sees the nets
+data net gets a second try after that data net's wires are taken, and a
+third in windows of 1.7 um. Trunk nets still beyond pin access after three
+tries, and the data nets taken, are routed with the rest while the trunk
+stays held. A session sees the nets
 that it holds only as special shapes, so the whole layout is then routed
 once more with no net held, which checks and repairs the spacing between
 nets of different sessions. The count of the release run is given in the
@@ -1108,8 +1122,8 @@ against 0.1 ns is reported as a project figure.
 
 The SRAM's Liberty gives the load limit of the data outputs, 27.56 fF, on
 the ``dout0`` and ``dout1`` buses, and OpenSTA does not carry a bus limit to
-its pins, so the timer-driven repairs do not see it. After the last route
-the flow therefore extracts the layout at maximum RC and gives each SRAM
+its pins, so the timer-driven repairs do not see it. On the ECO's routed
+result the flow therefore extracts the layout at maximum RC and gives each SRAM
 output loaded above 90% of that limit a ``buf_4`` beside the pin. On the
 same extraction, each address or mask pin above 0.095 ns at ss gets a
 ``buf_12`` between its driver and the pin. The rows along the mask pins of
@@ -1122,7 +1136,9 @@ splits the loads of each net above 1.35 ns into groups of at most 12
 nearby pins, each behind a ``buf_8`` at the group's centre, with the
 antenna diodes going with the pins beside them, and fails if a net is
 still above 1.5 ns. A net that breaks the antenna rule after the stage's
-route gets a diode beside each pin in violation and is routed again.
+route gets a diode beside each pin in violation and is routed again. These
+repairs come before the trunk restore of Section 7.5.2, which routes again
+every trunk net that their routes move beyond pin access.
 
 9. Verification
 ===============

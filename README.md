@@ -110,8 +110,9 @@ through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, scan
 chains), `signoff run --early` on the placed database and the floorplan
 check. `make signoff` rebuilds every stage to GDS (synthesis, floorplan,
-placement, clock tree, global route, trunk, route, ECO, restore, route
-check, SRAM pin buffers and scan enable split, finishing), writes the hand-off views
+placement, clock tree, global route, trunk, route, ECO, SRAM pin buffers
+and scan enable split, trunk restore, route check with the reserved track
+openings that no pin needs closed, finishing), writes the hand-off views
 (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and
 runs the whole sign-off, then the own checks of the final layout
 (`make check-final`: compliance report, utilization, clock skew and
