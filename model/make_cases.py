@@ -1171,12 +1171,15 @@ def apply_during_pass(case, rng):
 
     # Line X begins a pass with the apply pending and line B, 192 cycles
     # later, one more. Line C, 73 cycles after B, takes the apply while the
-    # pass begun by B runs, so that pass meets the new settings. At D = 40
-    # the pass begun by B has made its means before C starts. A core reset
+    # pass begun by B runs, so that pass meets the new settings; its apply
+    # point falls between two class updates. In the third part C comes 60
+    # cycles after B, so the apply point, s_B + D + 64, falls 4 cycles after
+    # the update of class 1, while its threshold units run. At D = 40 the
+    # pass begun by B has made its means before C starts. A core reset
     # before each part clears the means, so that no result depends on
     # whether the statistics of the last line survive the stop.
-    for part, (pitch, alphas, settings) in enumerate(zip(pitches, ((7, 3), (5, 2)),
-                                                         (changed, classes))):
+    parts = zip(pitches + (pitches[0],), ((7, 3), (5, 2), (4, 6)), (changed, classes, changed), (73, 73, 60))
+    for part, (pitch, alphas, settings, gap) in enumerate(parts):
         delay = delay_of(pitch)
         reset = case.free()
         case.core_reset(reset, 40)
@@ -1189,7 +1192,7 @@ def apply_during_pass(case, rng):
         line_p = warm[-1] + 300
         line_x = line_p + 300
         line_b = line_x + 192
-        line_c = line_b + 73
+        line_c = line_b + gap
         for line_start in warm + [line_p]:
             put(line_start)
         put(line_x, line_b - line_x)

@@ -34,7 +34,7 @@ typical only.
 | throughput | 600 Mpixel/s at least | 600.02 Mpixel/s |
 | latency | D + 10 cycles at most | D + 10 on every lane, every run |
 | bench runs | all pass | 12 of 12, on the RTL and both netlists (gate simulation) |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches (the in-flight class at an apply, `acc_stats_engine.sv` line 383, is not reached) |
+| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches in release 1.6; 99.7% and 99.7% with the `close_start` part that takes an apply while a class is in the threshold units (scratch coverage run on the committed cases) |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20; sign-off lists 5, 19 and 23 as survivors; 23 (mutant 22 of release 1.5, renumbered) and 5 are proved equal by the own proofs, and 19 is caught by the own lane clock gate check (verification plan, Section 5) |
 | core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.955 ns worst (estimate), every mode and corner; the ECO stage reads +0.982 ns, its worst 100 endpoints within 0.089 ns of sign-off in `func` and 0.253 ns in `shift` |
 | hold | 50 ps uncertainty, every corner | +0.041 ns worst (estimate) |
