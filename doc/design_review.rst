@@ -122,9 +122,9 @@ the current design.
    * - R1
      - Bench run ``pitch`` passes at commit ``e42fc39``, and the workload prints a latency of D + 10.
    * - R2
-     - Compliance report of run ``release14`` (commit ``b14562e``, release 1.6), with its failing case on a trunk net moved to met2: 737 trunk shapes below met3 beyond 2 um of a pin (688 in ``release13``, 724 in ``release12``, 5,757 in ``release10``). The restore after the ECO, with a third try in wide windows, left 583; the routes of the post-route scan enable split then moved trunk wires near its new buffers. Open, listed in the pending items.
+     - Compliance report of run ``release15`` (commit ``69ddd66``, release 1.7), with its failing case on a trunk net moved to met2: 603 trunk shapes below met3 beyond 2 um of a pin (737 in ``release14``, 688 in ``release13``, 724 in ``release12``, 5,757 in ``release10``). The ECO rebuilds the clock nets; the restore, which now follows the post-route repairs, routes 774 trunk nets again and gives up 42 after three tries. Open, listed in the pending items.
    * - R3
-     - Compliance report of run ``release14``, which counts every block wire, via and pin on a reserved track with only the macros' own shapes left out, and fails on its case of a stub 2.8 um from a macro face: 678 shapes (672 in ``release13``), 464 power-grid vias on SRAM supply pins and 214 access stubs of signal nets beside the macro faces, where the floorplan opens the track for 3.0 um past a face with a macro pin within 0.40 um (1.0 um left 245 router markers in run ``trial2``). Open, listed in the pending items. The met3 clock pins stand 1.84 um from the nearest reserved track.
+     - Compliance report of run ``release15``, which counts every block wire, via and pin on a reserved track with only the macros' own shapes left out, and fails on its case of a stub 2.8 um from a macro face: 671 shapes (678 in ``release14``, 672 in ``release13``), 464 power-grid vias on SRAM supply pins and 207 access stubs and jogs of signal nets beside the macro faces, 200 of them the stub and via of the 100 nets whose pin lies on a reserved track; the route check keeps wires off the openings that only pins beside the track need, where the floorplan opens the track for 3.0 um past a face with a macro pin within 0.40 um (1.0 um left 245 router markers in run ``trial2``). Open, listed in the pending items. The met3 clock pins stand 1.84 um from the nearest reserved track.
    * - R4
      - Bench run ``regions`` passes at commit ``e42fc39``.
    * - R5
@@ -136,9 +136,9 @@ the current design.
    * - R8
      - Bench run ``phase`` passes at commit ``e42fc39``.
    * - R9
-     - No RSZ-0090 in run ``release10``. Each SRAM input has a driver of its own, kept out of the repairs, and an address or mask driver fed slower than 0.20 ns at ss gets a second driver before it (5 in ``release10``). After the last route, an address or mask pin above 0.095 ns at ss gets a ``buf_12`` at the pin, and SRAM data outputs above 90% of their Liberty load limit a ``buf_4``. In run ``release14`` all 24 address and mask pins are within the 0.1 ns project figure at every corner (0.0944 ns worst at ss), and the electrical check of sign-off passes at every corner. Nets into the held drivers on which the resizer stops (RSZ-3006, RSZ-3009, met in ``release9``) get a buffer at their driver or stay out of the round's repairs.
+     - No RSZ-0090 in run ``release10``. Each SRAM input has a driver of its own, kept out of the repairs, and an address or mask driver fed slower than 0.20 ns at ss gets a second driver before it (5 in ``release10``). After the last route, an address or mask pin above 0.095 ns at ss gets a ``buf_12`` at the pin, and SRAM data outputs above 90% of their Liberty load limit a ``buf_4``. In run ``release15`` all 24 address and mask pins are within the 0.1 ns project figure at every corner (0.0944 ns worst at ss), and the electrical check of sign-off passes at every corner. Nets into the held drivers on which the resizer stops (RSZ-3006, RSZ-3009, met in ``release9``) get a buffer at their driver or stay out of the round's repairs.
    * - R10
-     - Run ``release14`` meets setup at ss (+0.955 ns worst) and hold at every corner in both modes (+0.041 ns) after extraction, macro pin paths included. Both figures are estimates, because the SRAM's timing views are typical only. The ECO stage's own setup figures in each mode lie within 0.089 ns (func) and 0.253 ns (shift) of sign-off's on the worst 100 endpoints (``make check-final``).
+     - Run ``release15`` meets setup at ss (+0.987 ns worst) and hold at every corner in both modes (+0.046 ns) after extraction, macro pin paths included. Both figures are estimates, because the SRAM's timing views are typical only. The ECO stage's own setup figures in each mode lie within 0.079 ns (func) and 0.242 ns (shift) of sign-off's on the worst 100 endpoints (``make check-final``).
    * - C1
      - Bench run ``resets`` passes at commit ``b32c463`` (sign-off run ``bench_b32c463``), with the flag outputs checked to the cycle at each reset, and the crossings check of run ``final`` passes in both modes.
    * - C2
@@ -148,6 +148,6 @@ the current design.
    * - C4
      - Bench runs ``apply_race`` and ``regions`` pass at commit ``e42fc39``.
    * - C5
-     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``release14`` passes in both modes at every corner.
+     - The constraints carry the 0.15 ns budget in both modes, and sign-off timing of run ``release15`` passes in both modes at every corner.
    * - C6
      - Bench run ``phase`` passes at commit ``e42fc39``.

@@ -627,7 +627,7 @@ with the core at 10.12, 10.88 to 2,587.04, 1,727.2 um (2,576.92 x 1,716.32
 um, 1.501:1). After freeze an RTL change needs a reason from a report, a
 review or a failing test.
 
-Release 1.6 is commit ``b14562e``, built and checked by run ``release14``.
+Release 1.7 is commit ``69ddd66``, built and checked by run ``release15``.
 Its RTL, that of commit ``389a7c6``, was changed after freeze for three
 faults of an apply taken while a statistics pass runs, which the testbench
 now shows. The README gives its figures, and the open items (clock skew,

@@ -714,3 +714,46 @@ its first route, but after the diodes of its antenna pass 7 trunk nets had
 no wire, and its second route stopped with DRT-0218 on them. It is not in
 the flow.
 
+
+7.9 Repairs before the restore, release15
+-----------------------------------------
+
+Commit ``512a906`` moves the post-route stage ``macro_outputs`` (SRAM pin
+buffers and the scan enable split) ahead of the restore, so that it works
+on the ECO's result and the restore takes every trunk net beyond pin
+access, whichever stage moved it; the route check with no net held comes
+last. Run ``release15`` (runs record, Section 8.14) kept the stages of
+``release14`` up to the ECO, whose inputs are unchanged. The post-route
+stage buffered the same four SRAM outputs and one address pin and split
+the same six scan enable nets into 25 groups. The restore then kept 91
+trunk nets within pin access and routed 774 again, as in ``release14``.
+Table 7.8 gives its sessions.
+
+.. table:: Table 7.8 Restore after the ECO and the post-route repairs, release15
+
+   =======  =====  =======  =============  ==============  ================  =====  ========  ========  ========
+   session  group  windows  within access  beyond access   markers (window)  retry  released  given up  time (s)
+   =======  =====  =======  =============  ==============  ================  =====  ========  ========  ========
+   1        101    1.0 um   77             21 on 12 nets   177 (108)         24     30        0         333
+   2        467    1.0 um   362            55 on 40 nets   671 (408)         105    93        0         695
+   3        285    1.0 um   202            50 on 40 nets   517 (352)         83     56        0         462
+   4        73     1.0 um   44             20 on 17 nets   177 (140)         29     9         0         317
+   5        14     1.0 um   6              4 on 4 nets     32 (21)           8      3         0         309
+   6        3      1.0 um   2              1 on 1 net      2 (2)             1      0         0         113
+   7        62     1.7 um   30             36 on 26 nets   122 (111)         0      0         32        259
+   8        18     1.7 um   8              8 on 7 nets     37 (33)           0      0         10        293
+   9        1      1.7 um   1              0               1 (1)             0      0         0         105
+   =======  =====  =======  =============  ==============  ================  =====  ========  ========  ========
+
+So 732 of the 774 nets ended within pin access, 39 of them in the wide
+windows of the third try, and 42 went to the finishing route with the 191
+released data nets (37 in ``release14``). The first finishing session
+routed the 233 nets with 0 markers and put 10 diodes beside pins in
+antenna violation, and the second routed their 10 nets with 0 markers and
+0 violations. The stage took 3,548 s at 10 threads, against 3,057 s in
+``release14``, while trial routes of 4 threads ran beside it. The route
+check then routed the whole layout with no net held in 203 s, with 0
+markers and 0 antenna violations. The compliance report on the final
+layout counts 603 trunk shapes below met3 beyond pin access, against 688
+in ``release13`` and 737 in ``release14``, where the split's routes came
+after the restore.

@@ -8,80 +8,78 @@ by more than the threshold of its region. The block is one flat sky130hd
 level, `crowberry_acc`, with eight `sky130_sram_1kbyte_1rw1r_32x256_8`
 macros, built for 75 MHz at ss, 1.60 V, 100 C.
 
-![Routed block, run release14](runs/release14_layout.png)
+![Routed block, run release15](runs/release15_layout.png)
 
-The picture shows the routed block of run `release14`, the release run of
-release 1.6 (`TAPS` = 2): the stage 1 banks and region table B in the south
+The picture shows the routed block of run `release15`, the release run of
+release 1.7 (`TAPS` = 2): the stage 1 banks and region table B in the south
 row, the stage 2 banks and region table A in the north row, the datapath in
 the channel between them, and the pins by edge. The clock trees over the
-floorplan are in `runs/release14_clock_tree.png`, and the clock trunk by
-layer in `runs/release14_trunk.png`. The outline is fixed at 2,597.21 x
+floorplan are in `runs/release15_clock_tree.png`, and the clock trunk by
+layer in `runs/release15_trunk.png`. The outline is fixed at 2,597.21 x
 1,738.225 um.
 
-**Release 1.6 is commit `b14562e`, built by run `release14`.** The run was `make signoff SIGNOFF_ARGS=--record` on a clean checkout of `c7b0619` with an empty build folder. Its first sign-off failed the electrical check on 90 scan enable pins above the 1.5 ns slew limit, which the ECO had left; `b14562e` splits those nets in the post-route stage `macro_outputs`, and the run was brought forward to it in the same folder, where every stage up to the route check kept its result (`runs/README.rst`, Section 8.13). Sign-off gives **SIGNOFF PASS** (29 checks passed, none failed or pending). Three of the project's own checks miss their targets, so `make check-final`, and with it `make signoff`, exits 2: the clock skew, the clock trunk layers and the reserved tracks. Each is listed in `signoff/pending`, and `signoff run signoff/crowberry_acc.toml --release` was not run. Against release 1.5 the clock skew is lower, but the trunk figure (737 against 688 shapes) and the reserved-track figure (678 against 672) are higher. Release 1.5 (commit `8820899`, run `release13`) is the earlier signed-off release.
+**Release 1.7 is commit `69ddd66`, built by run `release15`.** Its RTL is that of release 1.6; the flow after the ECO changed: the post-route repairs (SRAM pin buffers, scan enable split) now come before the trunk restore, and the route check keeps block wires off the reserved track openings that only pins beside the track need. The run was not a clean build: it ran in a copy of the build folder of `release14`, where every stage up to the ECO kept its result because its inputs are unchanged by content, and it was brought forward twice in that folder, to `d2483db` while the restore ran and to `69ddd66` before the route check ran again (`runs/README.rst`, Section 8.14). Sign-off (`make signoff SIGNOFF_ARGS=--record` at `69ddd66`) gives **SIGNOFF PASS** (29 checks passed, none failed or pending). Two of the project's own checks still miss their targets, so `make check-final`, and with it `make signoff`, exits 2: the clock skew and the compliance report (clock trunk layers and reserved tracks). Each is listed in `signoff/pending`, and `signoff run signoff/crowberry_acc.toml --release` was not run. Against release 1.5 every one of these figures is lower: clock skew 0.531 / 0.386 ns against 0.570 / 0.510, trunk 603 shapes against 688, reserved tracks 671 against 672. Release 1.6 (commit `b14562e`, run `release14`) is the earlier signed-off release.
 
 ## Targets and results
 
 The targets are those of the specification. Every figure comes from run
-`release14` at commit `b14562e`. The sign-off record is `runs/signoff.csv`,
-the summary `runs/release14/signoff_summary.txt`, and the own checks are
+`release15` at commit `69ddd66`. The sign-off record is `runs/signoff.csv`,
+the summary `runs/release15/signoff_summary.txt`, and the own checks are
 those of `make check-final` in the same run. Setup, hold, power and IR drop
 are estimates, because the timing and power views of the SRAM macro are
 typical only.
 
-| target | limit | result, run `release14` |
+| target | limit | result, run `release15` |
 |---|---|---|
 | throughput | 600 Mpixel/s at least | 600.02 Mpixel/s |
 | latency | D + 10 cycles at most | D + 10 on every lane, every run |
 | bench runs | all pass | 12 of 12, on the RTL and both netlists (gate simulation) |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches in release 1.6; 99.7% and 99.7% with the `close_start` part that takes an apply while a class is in the threshold units (scratch coverage run on the committed cases) |
+| coverage | 90% of lines and branches | 99.7% lines (657 of 659), 99.7% branches (304 of 305); the two lines and one branch not reached are in `acc_axi_slave.sv` (line 166) |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20; sign-off lists 5, 19 and 23 as survivors; 23 (mutant 22 of release 1.5, renumbered) and 5 are proved equal by the own proofs, and 19 is caught by the own lane clock gate check (verification plan, Section 5) |
-| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.955 ns worst (estimate), every mode and corner; the ECO stage reads +0.982 ns, its worst 100 endpoints within 0.089 ns of sign-off in `func` and 0.253 ns in `shift` |
-| hold | 50 ps uncertainty, every corner | +0.041 ns worst (estimate) |
-| port registers, `clk` | within 0.5 ns of the mean arrival in `func` mode (3% of the period or 500 ps), 1.2 ns in `shift` | 0.207 ns worst from the mean at ss, in both modes |
-| port registers, `aclk` | within 0.8 ns of the mean arrival in `func` mode (3% of the period), 1.2 ns in `shift` | 0.168 ns worst from the mean at ss in `func`, 0.200 ns in `shift` |
-| clock-pin slew | 150 ps at tt | 126.9 ps worst |
-| clock skew | 250 ps at ss (own clock report) | 0.536 ns `clk`, 0.384 ns `aclk` at ss, maximum RC; 0.319 / 0.232 ns at tt; 0.218 / 0.162 ns at ff (open; release 1.5 0.570 / 0.510 ns) |
+| core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.987 ns worst (estimate), every mode and corner; the ECO stage reads +0.982 ns, its worst 100 endpoints within 0.079 ns of sign-off in `func` and 0.242 ns in `shift` |
+| hold | 50 ps uncertainty, every corner | +0.046 ns worst (estimate) |
+| port registers, `clk` | within 0.5 ns of the mean arrival in `func` mode (3% of the period or 500 ps), 1.2 ns in `shift` | 0.203 ns worst from the mean at ss, in both modes |
+| port registers, `aclk` | within 0.8 ns of the mean arrival in `func` mode (3% of the period), 1.2 ns in `shift` | 0.168 ns worst from the mean at ss in `func`, 0.201 ns in `shift` |
+| clock-pin slew | 150 ps at tt | 127.7 ps worst |
+| clock skew | 250 ps at ss (own clock report) | 0.531 ns `clk`, 0.386 ns `aclk` at ss, maximum RC; 0.319 / 0.234 ns at tt; 0.214 / 0.163 ns at ff (open; release 1.5 0.570 / 0.510 ns, release 1.6 0.536 / 0.384 ns) |
 | electrical | Liberty and SDC limits | 0 slew, capacitance or fanout misses at every corner and mode, after the scan enable split of the post-route stage |
 | SRAM address and mask pin slew | 0.1 ns (own report) | 0 of 24 pins over at ss (worst 0.0944 ns, `addr1[5]` of stage 2 bank 1), tt and ff |
 | antennas | clean | clean |
 | RTL against netlist | equal | pass, and equivalence of the final and synthesized netlists |
 | routing | DRC clean | 0 router violations, kit DRC clean, LVS clean |
-| static IR drop | 3% per rail | 0.34% at 117.5 mW (estimates) |
+| static IR drop | 3% per rail | 0.34% at 117.6 mW (estimates) |
 | utilization | 46% at the start | 46% at floorplan; 49.4% of the core with macros (own count) |
 | outline | 1.5:1, long west to east | 2,597.21 x 1,738.225 um die, fixed |
 | size | 38,000 cells planned; corrected to 76,000 at `TAPS` = 2, since the synthesis settings that meet the clock at the slow corner give about twice the cells of the stock mapping (specification Section 6.3); the locked limit is 76,000 cells and 1.5 times that at most | 79,137 synthesized (77,282 counted by sign-off, buffers and ties aside); 89,905 cells in the final layout (own utilization count) |
-| reserved tracks | 0 block wires, vias or pins on them | 678 block shapes on reserved met4 tracks: 464 power-grid vias on the SRAM supply pins (448 inside the macro outlines) and 214 wires and vias of signal nets beside the macro faces; the macros interrupt 413,400 um of reserved track (open; release 1.5 672) |
+| reserved tracks | 0 block wires, vias or pins on them | 671 block shapes on reserved met4 tracks: 464 power-grid vias on the SRAM supply pins (448 inside the macro outlines) and 207 wires and vias of signal nets beside the macro faces, 200 of them the stub and via of the 100 nets whose SRAM pin lies on a reserved track; the macros interrupt 413,400 um of reserved track (open; release 1.5 672, release 1.6 678) |
 | padding | 0 cells missing it | 0 |
-| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 737 on the final layout, 583 before the scan enable split (open; release 1.5 688) |
+| clock trunk on met3/met4 | 0 shapes below met3 beyond pin access | 603 on the final layout (open; release 1.5 688, release 1.6 737) |
 | scan | every chain flushes | 9 chains, 9,035 flops, pass |
 | four-state reset run | no unknown control output | pass |
 
 ## Open items
 
-Each of the first three is listed in `signoff/pending` with its figure and
-cause.
+Each is listed in `signoff/pending` with its figure and cause.
 
-- Clock skew. The own clock report gives 0.536 ns on `clk` and 0.384 ns on
+- Clock skew. The own clock report gives 0.531 ns on `clk` and 0.386 ns on
   `aclk` at ss against 250 ps. The trees are laid out whole by the flow,
   and the level delays, the wire spread of routing and the restore's
   reroutes after the clock trim keep the spread above the target
   (`runs/clock_tree.rst`).
-- Clock trunk. 737 trunk shapes lie below met3 beyond pin access, more than
-  the 688 of release 1.5. The restore after the ECO, now with a third try in
-  wide windows, left 583; the routes of the post-route stage's scan enable
-  split then moved trunk wires near its new buffers. A hold of the trunk
-  through those routes stopped the router (DRT-0218) in a trial and is not
-  in the flow (`runs/trunk_routing.rst`, Section 7.8).
-- Reserved tracks. The compliance report counts 678 block shapes on
-  reserved met4 tracks, 6 more than release 1.5: the power grid's met4-met5
-  vias on SRAM supply pins that lie on reserved tracks (464), and the
-  router's met4 access stubs to SRAM signal pins on or within 0.40 um of a
-  reserved track, where the floorplan opens the track for 3.0 um past the
-  face (151 wires and 63 vias). No layout change has been tried for it yet.
-- Bench gap. No bench run takes an apply while a class is in the threshold
-  units, so the branch that gives that class its pending result is not
-  reached (branch coverage 99.3%).
+- Clock trunk. 603 trunk shapes lie below met3 beyond pin access (688 in
+  release 1.5, 737 in release 1.6). The ECO rebuilds every clock net, and
+  the restore after it and after the post-route repairs routes 774 trunk
+  nets again in windows around their pins; 42 of them still meet a supply
+  rail, another clock net or the edge of their windows after three tries
+  and are routed without windows (`runs/trunk_routing.rst`, Section 7.9).
+- Reserved tracks. The compliance report counts 671 block shapes on
+  reserved met4 tracks (672 in release 1.5, 678 in release 1.6): the power
+  grid's met4-met5 vias on SRAM supply pins that lie on reserved tracks
+  (464), and the met4 access stubs and vias of the 100 SRAM signal pins
+  that lie on a reserved track (200), where the floorplan opens the track
+  for 3.0 um past the face, with 7 more jogs. The route check now keeps
+  wires off the openings that only pins beside the track need. No floorplan
+  change has been tried for the pins and supply pins on the tracks.
 
 ## Trial scripts
 
