@@ -829,17 +829,17 @@ and in run ``trial2`` these stubs ended up to 2.25 um beyond the face and
 closer than the met4 spacing to the obstruction (245 markers of the detailed
 router, all at macro faces).
 
-The router uses such an opening for other wires too: in run ``release14``
-seven nets crossed openings whose pins lie beside the track, not on it,
-with met4 jogs. The last route of the flow, which checks the whole layout
-with no net held, therefore closes each opening whose pins all lie beside
-the track, on one side of it, with a temporary met4 obstruction along the
-far edge of the track, as wide as the gap between the nearest pin and the
-track less 5 nm, so that the pin's stub keeps the met4 spacing from it. A
-jog cannot cross the track past it. The nets with met4 on the track there
-are routed again in the same route, and the obstructions are removed after
-it; the flow stops if a routed shape lies on one. An opening with a pin on
-the track, or with pins on both sides, stays open.
+The router uses such an opening for other wires too, such as the met4 jog of
+a pin that lies beside the track, not on it. The last route of the flow,
+which checks the whole layout with no net held, therefore closes each
+opening whose pins all lie beside the track, on one side of it, with a
+temporary met4 obstruction along the far edge of the track, as wide as the
+gap between the nearest pin and the track less 5 nm, so that the pin's stub
+keeps the met4 spacing from it. A jog cannot cross the track past it. The
+nets with met4 on the track there are routed again in the same route, and
+the obstructions are removed after it; the flow stops if a routed shape lies
+on one. An opening with a pin on the track, or with pins on both sides,
+stays open.
 
 For the fixed outline there are 706 reserved tracks, covered by 1,746
 obstructions. The macros interrupt 1,040 track spans with 414,168 um of
