@@ -839,7 +839,9 @@ keeps the met4 spacing from it. A jog cannot cross the track past it. The
 nets with met4 on the track there are routed again in the same route, and
 the obstructions are removed after it; the flow stops if a routed shape lies
 on one. An opening with a pin on the track, or with pins on both sides,
-stays open.
+stays open. ``make selftest`` runs the closing on a case layout with a met4
+jog across such an opening, which it takes, and the same case with the jog
+drawn again after the closing, on which the flow stops.
 
 For the fixed outline there are 706 reserved tracks, covered by 1,746
 obstructions. The macros interrupt 1,040 track spans with 414,168 um of

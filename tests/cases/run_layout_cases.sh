@@ -68,6 +68,15 @@ run compliance_empty    1 'lists no interruption'                               
 run compliance_unlisted 1 '^compliance: missing input .*missing.rpt'                   compliance_unlisted
 
 # ----------------------------------------------------------------------
+# Reserved track openings closed in the route check
+# ----------------------------------------------------------------------
+
+run reserved_access_clean 0 'FLW-9761\] reserved track openings: [1-9][0-9]* keep-outs removed, no routed shape' \
+  env CASE_MODE=clean openroad -no_splash -exit tests/cases/reserved_access_case.tcl
+run reserved_access_left  1 'ERROR FLW-9761\] 1 routed met4 shapes on closed reserved track openings' \
+  env CASE_MODE=left openroad -no_splash -exit tests/cases/reserved_access_case.tcl
+
+# ----------------------------------------------------------------------
 # Clock skew
 # ----------------------------------------------------------------------
 
