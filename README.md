@@ -94,6 +94,7 @@ given, on a copy of a run's database.
 | `flow/trials/trunk/restore/run_third_try.sh` | restore with a third try in wide windows, trial `t8` (trunk record, Section 7.6) | `2fff596` |
 | `flow/trials/scan_enable/macro_outputs_split.tcl` | scan enable nets split after the route with the diodes left on the driver's net, on run `release14`'s ECO result (runs record, Section 8.13) | `fd5dc12` |
 | `flow/trials/scan_enable/macro_outputs_hold.tcl` | the stage `macro_outputs` with the clock trunk held through its routes, on run `release14`'s route-check result (runs record, Section 8.13) | `faac0bf` |
+| `flow/trials/reserved_tracks/route_check_whole.tcl`, `reserved_access_whole.tcl` | the route check with keep-outs over the whole width of the reserved track openings, from the face or from 1.2 um past it (`TRIAL_START`), on run `release14`'s post-route result (runs record, Section 8.14) | `b0bf4d0` |
 
 The run records are in `runs/README.rst` (Section 8), with one record for
 each closure class in `runs/clock_tree.rst`, `runs/trunk_routing.rst` and
